@@ -1,0 +1,105 @@
+# the project's own checks of what sign-off does not measure; included by the top Makefile after flow.mk
+
+POPPY ?= poppy
+PYTHON_EXE ?= python3
+CHECK_DIR := build/checks
+CASES := tests/cases
+
+SCAN_NETLIST ?= $(DB_DIR)/final.v
+SCAN_CHAIN_REPORT ?= $(REPORT_DIR)/scan_chains.txt
+X_NETLIST ?= $(DB_DIR)/synth.v
+CLOCK_DEF ?= $(DB_DIR)/final.def
+CLOCK_SPEF ?=
+OUTLINE_DEF ?= $(DB_DIR)/floorplan.def
+TM2_GDS ?= $(DB_DIR)/final.gds
+
+STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(BANK) $(PALETTE),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(BANK).v $(KIT)/sg13g2_sram/verilog/$(PALETTE).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIMULATE = timeout 1800 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top x_after_reset --seed 1 --threads 4 --build-threads 4
+OPENROAD_CHECK = timeout 3600 $(OPENROAD) -no_init -no_splash -exit
+PYTHON_CHECK = timeout 3600 $(PYTHON_EXE)
+
+.PHONY: own-checks check-scan check-scan-bad check-x check-x-bad check-clock check-clock-bad \
+  check-outline check-outline-bad check-tm2 check-tm2-bad
+.NOTPARALLEL: own-checks
+
+own-checks: check-scan check-scan-bad check-x check-x-bad check-clock check-clock-bad \
+  check-outline check-outline-bad check-tm2 check-tm2-bad
+
+# scan shift through every chain of the stitched netlist, cells from Liberty
+check-scan:
+	$(PYTHON_CHECK) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --report $(SCAN_CHAIN_REPORT) \
+	  --liberty $(STDCELL_SLOW_LIB) $(addprefix --macro-liberty ,$(MACRO_SLOW_LIBS)) --model $(CLOCK_GATE_MODEL) \
+	  --work $(CHECK_DIR)/scan
+
+# chains 2, 5 and 8 of the kept case are broken, and the others must still pass
+check-scan-bad:
+	$(PYTHON_EXE) $(CASES)/scan_shift/generate.py $(CHECK_DIR)/scan_bad
+	cmp $(CHECK_DIR)/scan_bad/pdc_slice.v $(CASES)/scan_shift/pdc_slice.v
+	! $(PYTHON_CHECK) scripts/scan_shift_sim.py --netlist $(CASES)/scan_shift/pdc_slice.v --liberty $(STDCELL_SLOW_LIB) \
+	  --model $(CLOCK_GATE_MODEL) --work $(CHECK_DIR)/scan_bad/work > $(CHECK_DIR)/scan_bad/check.log 2>&1
+	grep -E "^chain [258]: .* FAIL$$" $(CHECK_DIR)/scan_bad/check.log | wc -l | grep -qx 3
+	grep -E "^chain [0134567]: .* pass$$" $(CHECK_DIR)/scan_bad/check.log | wc -l | grep -qx 6
+
+# no unknown control output after each reset, in the RTL and in the netlist with the kit's cell models
+check-x:
+	@mkdir -p $(CHECK_DIR)/x_rtl $(CHECK_DIR)/x_netlist
+	printf "%s\n" $(RTL) $(CELL_MODELS) $(SRAM_MODELS) scripts/x_after_reset.sv > $(CHECK_DIR)/x_rtl/files.f
+	$(SIMULATE) -f $(CHECK_DIR)/x_rtl/files.f > $(CHECK_DIR)/x_rtl/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/x_rtl/sim.log; exit 1; }
+	grep -A1 "control outputs checked" $(CHECK_DIR)/x_rtl/sim.log
+	grep -q "^X CHECK PASS" $(CHECK_DIR)/x_rtl/sim.log
+	printf "%s\n" $(X_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) scripts/x_after_reset.sv > $(CHECK_DIR)/x_netlist/files.f
+	$(SIMULATE) -f $(CHECK_DIR)/x_netlist/files.f > $(CHECK_DIR)/x_netlist/sim.log 2>&1 || { tail -20 $(CHECK_DIR)/x_netlist/sim.log; exit 1; }
+	grep -A1 "control outputs checked" $(CHECK_DIR)/x_netlist/sim.log
+	grep -q "^X CHECK PASS" $(CHECK_DIR)/x_netlist/sim.log
+
+# the kept case holds inc_active in a register with no reset
+check-x-bad:
+	$(PYTHON_EXE) $(CASES)/x_after_reset/generate.py $(CHECK_DIR)/x_bad
+	cmp $(CHECK_DIR)/x_bad/pdc_slice.sv $(CASES)/x_after_reset/pdc_slice.sv
+	printf "%s\n" $(CASES)/x_after_reset/pdc_slice.sv scripts/x_after_reset.sv > $(CHECK_DIR)/x_bad/files.f
+	! $(SIMULATE) -f $(CHECK_DIR)/x_bad/files.f > $(CHECK_DIR)/x_bad/sim.log 2>&1
+	grep -q "inc_active x" $(CHECK_DIR)/x_bad/sim.log
+	! grep -q "X CHECK PASS" $(CHECK_DIR)/x_bad/sim.log
+
+# insertion delay and skew at every mode and corner, from the database with the clock tree
+check-clock:
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_CHECK) scripts/clock_tree_check.tcl
+
+# the kept case spreads clk by twelve buffers
+check-clock-bad:
+	$(PYTHON_EXE) $(CASES)/clock_tree/generate.py $(CHECK_DIR)/clock_bad
+	cmp $(CHECK_DIR)/clock_bad/design.def $(CASES)/clock_tree/design.def
+	cmp $(CHECK_DIR)/clock_bad/clocks.sdc $(CASES)/clock_tree/clocks.sdc
+	! CLOCK_DEF=$(CASES)/clock_tree/design.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc \
+	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_bad/check.log 2>&1
+	grep -E "^(func|shift) +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_bad/check.log | wc -l | grep -qx 2
+
+# utilization and aspect of the outline
+check-outline:
+	OUTLINE_DEF=$(OUTLINE_DEF) $(OPENROAD_CHECK) scripts/outline_check.tcl
+
+# the kept case is square and too full
+check-outline-bad:
+	$(PYTHON_EXE) $(CASES)/outline/generate.py $(CHECK_DIR)/outline_bad
+	cmp $(CHECK_DIR)/outline_bad/design.def $(CASES)/outline/design.def
+	! OUTLINE_DEF=$(CASES)/outline/design.def $(OPENROAD_CHECK) scripts/outline_check.tcl > $(CHECK_DIR)/outline_bad/check.log 2>&1
+	grep -q "^utilization .* FAIL$$" $(CHECK_DIR)/outline_bad/check.log
+	grep -q "^aspect .* FAIL$$" $(CHECK_DIR)/outline_bad/check.log
+
+# nothing on TopMetal2, and its spacing rule TM2.bR
+check-tm2:
+	$(PYTHON_CHECK) scripts/tm2_check.py $(TM2_GDS)
+
+# the kept case breaks TM2.bR once, and fails on the rule alone too
+check-tm2-bad:
+	$(PYTHON_EXE) $(CASES)/tm2/generate.py $(CHECK_DIR)/tm2_bad
+	cmp $(CHECK_DIR)/tm2_bad/topmetal2.gds $(CASES)/tm2/topmetal2.gds
+	! $(PYTHON_CHECK) scripts/tm2_check.py --allow-shapes $(CASES)/tm2/topmetal2.gds > $(CHECK_DIR)/tm2_bad/check.log 2>&1
+	grep -q "^TM2.bR violations: 1$$" $(CHECK_DIR)/tm2_bad/check.log
+	! $(PYTHON_CHECK) scripts/tm2_check.py $(CASES)/tm2/topmetal2.gds > $(CHECK_DIR)/tm2_bad/shapes.log 2>&1
+	grep -q "^TopMetal2 shapes: 8$$" $(CHECK_DIR)/tm2_bad/shapes.log
