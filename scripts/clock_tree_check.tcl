@@ -6,17 +6,19 @@ set judged_corner slow
 set max_insertion 3.0
 set max_skew 0.7
 set modes [list func $func_sdc shift $shift_sdc]
+if {[info exists ::env(CLOCK_SDC)]} { set modes [list func $::env(CLOCK_SDC) shift $::env(CLOCK_SDC)] }
 set corners {slow typ fast}
 
 # one session for each mode and corner, each printing a row
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed 0
   set rows {}
+  set judged 0
   foreach {mode sdc} $modes {
     foreach corner $corners {
       set ::env(CLOCK_MODE) $mode
       set ::env(CLOCK_CORNER) $corner
-      set status [catch {exec timeout 1800 openroad -no_init -no_splash -exit [info script] 2>@1} output]
+      set status [catch {exec timeout 1800 [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]
       set found [regexp -all -inline -line {^row .*$} $output]
       if {$status || ![llength $found]} {
         puts [string range $output end-2000 end]
@@ -37,11 +39,13 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     if {$clock eq $judged_clock && $corner eq $judged_corner} {
       set verdict [expr {$latest <= $max_insertion && $skew <= $max_skew ? "pass" : "FAIL"}]
       if {$verdict eq "FAIL"} { set failed 1 }
+      incr judged
     }
-    puts [format "%-6s %-5s %-9s %6d %6d %9.3f %9.3f %7.3f  %s" $mode $corner $clock $sinks $macros $earliest $latest $skew $verdict]
+    puts [format "%-6s %-5s %-9s %6d %6d %9.3f %9.3f %7.3f  %s" \
+      $mode $corner $clock $sinks $macros $earliest $latest $skew $verdict]
   }
-  if {[llength $rows] != 2 * [llength $modes]} {
-    puts "clock tree check: [llength $rows] rows, expected a row for each clock, mode and corner"
+  if {[llength $rows] != 2 * [dict size $modes] * [llength $corners] || $judged != [dict size $modes]} {
+    puts "clock tree check: [llength $rows] rows and $judged judged, expected both clocks in every mode and corner"
     set failed 1
   }
   puts "limits on $judged_clock at the $judged_corner corner: insertion at most $max_insertion ns, skew at most $max_skew ns"
@@ -52,7 +56,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set typ_libs [concat $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  [lmap master $macro_masters { macro_view lib ${master}_typ_1p20V_25C.lib }]]
+  [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
@@ -60,6 +64,7 @@ foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 set clock_tree_built 1
 read_sdc [dict get $modes $mode]
+set_propagated_clock [all_clocks]
 
 # parasitics: the sign-off's SPEF of this corner when given, else estimated from placement
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -74,32 +79,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { incr macros }
 }
 
-# Insertion is the late rising arrival at each register and SRAM clock pin, and skew the spread
-# of those arrivals, so the derates act alike on every sink.
+# Insertion is the rising arrival at each register and SRAM clock pin, midway between early and
+# late so that the derates cancel, and skew is the spread of those arrivals.
 set counted 0
 set macro_sinks 0
 foreach clock [all_clocks] {
   set arrivals {}
+  set clock_macros 0
   foreach pin [all_registers -clock_pins -clock $clock] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival > 1e6} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6} {
       puts "no arrival of [get_full_name $clock] at [get_full_name $pin]"
       exit 1
     }
-    lappend arrivals $arrival
-    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] ne "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      incr macro_sinks
-      incr clock_macros([get_full_name $clock])
-    }
+    lappend arrivals [expr {($early + $late) / 2}]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { incr clock_macros }
   }
   if {![llength $arrivals]} { puts "clock [get_full_name $clock] reaches no register"; exit 1 }
   incr counted [llength $arrivals]
-  lappend rows [list row $mode $corner [get_full_name $clock] [llength $arrivals] \
-    [expr {[info exists clock_macros([get_full_name $clock])] ? $clock_macros([get_full_name $clock]) : 0}] \
+  incr macro_sinks $clock_macros
+  lappend rows [list row $mode $corner [get_full_name $clock] [llength $arrivals] $clock_macros \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 if {$counted != [llength [all_registers -clock_pins]] || $macro_sinks != $macros} {
-  puts "clocks reach $counted of [llength [all_registers -clock_pins]] register clock pins and $macro_sinks of $macros macros"
+  puts "clocks reach $counted of [llength [all_registers -clock_pins]] register clock pins, $macro_sinks of $macros macros"
   exit 1
 }
 foreach row $rows { puts $row }

@@ -1,10 +1,12 @@
 source flow/settings.tcl
 
-# targets of the outline
+# targets of the outline: 46% at the start, 1.5 wide
 set target_utilization 0.46
-set utilization_tolerance 0.02
 set target_aspect 1.5
 set aspect_tolerance 0.02
+# The start is the synthesized netlist's area. The floorplan adds scan flops and tie cells, about
+# 1.3 points more, so utilization is held within 2 points of the target.
+set utilization_tolerance 0.02
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -23,7 +25,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP} && ![string match *decap* [$master getName]]} {
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
+      && ![string match *decap* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -40,7 +43,9 @@ set aspect [expr {$die_width / $die_height}]
 puts [format "die %.2f x %.2f um, core %.0f um2" $die_width $die_height $core_area]
 puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 set failed 0
-foreach {name value target tolerance relative} [list utilization $utilization $target_utilization $utilization_tolerance 0 \
+# utilization within points, aspect within a share of the target
+foreach {name value target tolerance relative} [list \
+    utilization $utilization $target_utilization $utilization_tolerance 0 \
     aspect $aspect $target_aspect $aspect_tolerance 1] {
   set miss [expr {$relative ? abs($value / $target - 1.0) : abs($value - $target)}]
   set verdict [expr {$miss <= $tolerance ? "pass" : "FAIL"}]

@@ -23,7 +23,7 @@ def tokens(text):
         match = TOKEN.match(text, position)
         position = match.end()
         token = match.group(1)
-        if token and not token.startswith(("//", "/*", "(*")):
+        if token.strip() and not token.startswith(("//", "/*", "(*")):
             found.append(token)
     return found
 
@@ -108,6 +108,9 @@ def read_netlist(path):
             parser.take(")")
             parser.take(";")
             instances.append((cell, name, pins))
+    parser.take("endmodule")
+    if parser.peek() is not None:
+        raise NetlistError("more than one module: the netlist must be flat")
     return aliases, instances
 
 
@@ -127,7 +130,9 @@ def trace_chains(aliases, instances):
     loads = {}
     for cell, name, pins in instances:
         for pin, bits in pins.items():
-            if len(bits) == 1 and (pin == "SCD" and SCAN_FLOPS.match(cell) or pin == "A" and (BUFFERS.match(cell) or INVERTERS.match(cell))):
+            scan_input = pin == "SCD" and SCAN_FLOPS.match(cell)
+            through = pin == "A" and (BUFFERS.match(cell) or INVERTERS.match(cell))
+            if len(bits) == 1 and (scan_input or through):
                 loads.setdefault(bits[0], []).append((cell, name, pin, pins))
 
     # scan inputs and ports reached from a net, through buffers and inverters
@@ -215,7 +220,8 @@ def main():
     # cell models from Liberty; macros as empty shells, since in shift every flop loads its scan input
     macros = "".join(f"read_liberty -lib {lib}; " for lib in args.macro_liberty)
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func -ignore_miss_dir {args.liberty}; {macros}"
-         f"write_verilog -noattr {work}/cells.v; write_verilog -noattr -blackboxes {work}/macros.v"], work / "cells.log", 600)
+         f"write_verilog -noattr {work}/cells.v; write_verilog -noattr -blackboxes {work}/macros.v"],
+        work / "cells.log", 600)
     modeled = {pathlib.Path(model).stem for model in args.model}
     cells = re.sub(r"\nmodule (\w+)\(.*?\nendmodule", lambda m: "" if m.group(1) in modeled else m.group(0),
                    (work / "cells.v").read_text(), flags=re.S)
@@ -223,14 +229,14 @@ def main():
 
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb", "-j", "4",
-         "--build-jobs", "4", "-Mdir", str(work / "obj"), "-o", "scan_shift", str(bench), str(work / "cells.v"), str(work / "macros.v"),
-         *args.model, args.netlist], work / "build.log", 3600)
+         "--build-jobs", "4", "-Mdir", str(work / "obj"), "-o", "scan_shift", str(bench), str(work / "cells.v"),
+         str(work / "macros.v"), *args.model, args.netlist], work / "build.log", 3600)
     plusargs = [f"+length{chain}={length}" for chain, (length, _) in enumerate(chains)]
     plusargs += [f"+invert{chain}={int(inverted)}" for chain, (_, inverted) in enumerate(chains)]
     run([str(work / "obj" / "scan_shift"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", *plusargs],
         work / "run.log", 600)
-    print((work / "run.log").read_text())
     results = (work / "run.log").read_text()
+    print(results)
     if results.count(" pass\n") != CHAINS or "SCAN SHIFT PASS" not in results:
         raise NetlistError("not every chain was seen to shift")
 
@@ -238,6 +244,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (NetlistError, OSError, subprocess.TimeoutExpired) as error:
+    except Exception as error:
         print(f"scan shift check failed: {error}")
         sys.exit(1)

@@ -99,13 +99,13 @@ module scan_shift_tb;
             if (first_miss < 0) first_miss = cycle;
           end
         end
-        if (cycle >= bits) begin
+        if (cycle == 0) begin
+          history[cycle] = 1'b1;
+        end else if (cycle <= longest + 8 || cycle >= bits) begin
           history[cycle] = 1'b0;
-        end else if (cycle == 0 || cycle > longest + 8) begin
-          lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-          history[cycle] = cycle == 0 ? 1'b1 : lfsr[0];
         end else begin
-          history[cycle] = 1'b0;
+          lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+          history[cycle] = lfsr[0];
         end
         scan_in[chain] = history[cycle];
       end
