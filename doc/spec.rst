@@ -1,0 +1,883 @@
+pdc_slice specification
+=======================
+
+pdc_slice is one of the four column slices of the persistence decay and
+intensity-grading compositor in the display ASIC of a four-channel
+digital-phosphor oscilloscope. It keeps 128 columns by 256 rows of each of the
+four channels as 8-bit hit counts, adds the increments that the rasterizer
+sends, decays every count of a channel when that channel's timer expires, and
+sends composited 8x8 tiles of 24-bit RGB to the display controller. The
+configuration, the status and the palettes are reached over a byte-wide
+register ring.
+
+The block is built in IHP SG13G2 for a core clock of 87.5 MHz (the 1.4 GS/s
+acquisition clock divided by 16) and a ring clock of 20 MHz. It is implemented
+flat, as one level named ``pdc_slice`` with about 32,000 cells and 12 SRAMs.
+Because no partition is hardened, no flat-timing script across a hierarchy is
+needed. Ports, registers and the outcome of colliding requests are specified in
+the interface document (pdc_slice interface). The requirements are the
+customer's and are not relaxed anywhere in this document.
+
+Function
+--------
+
+The increment port accepts flits of the rasterizer's credit link and puts each
+valid lane into its channel's queue. Per channel, a bank scheduler shares the
+single port of each of the channel's two count banks among increments, the
+decay sweep and readout. Decay lanes multiply each count by the channel's
+factor when the word belongs to a decay epoch, round with a dither, and add
+the pending hits with saturation. Readout fetches the words of all four
+channels in raster order, and the compositor maps each count through its
+channel's palette and blends the channels in the programmed priority. The tile
+writer sends the result on a valid/ready stream. The ring node forwards and
+consumes register frames in the ring clock domain, and the ring bridge carries
+each access into the core domain.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - domain
+     - place
+     - cells (estimate)
+   * - ``inc_port``: input registers, flit slots, credit counter, ``inc_active``
+     - 1
+     - core
+     - west end of the channel
+     - 1,000
+   * - ``inc_queue``: channel queue of 8 entries
+     - 4
+     - core
+     - channel's lane region
+     - 1,600
+   * - ``bank_sched`` with ``slot_arbiter``: timer, sweep, in-flight table,
+       merge, bank clear, bank pin registers
+     - 4
+     - core
+     - between its two banks
+     - 4,800
+   * - ``decay_lanes``: capture registers, LANES lanes with their LFSRs, hit-add
+       select
+     - 4
+     - core
+     - under the pins of the bits it serves
+     - 16,000
+   * - ``bank_sram`` wrappers and pin registers
+     - 8
+     - core
+     - at each bank's pin edge
+     - 1,600
+   * - ``readout``: word addresses, per-channel double buffer, pixel serializer
+     - 1
+     - core
+     - east end of the channel
+     - 1,200
+   * - ``compositor`` with ``palette_sram`` wrappers
+     - 1
+     - core
+     - east end, beside the palettes
+     - 4,000
+   * - ``tile_writer``: skid buffer and tile framing
+     - 1
+     - core
+     - east edge
+     - 200
+   * - ``ring_node``: byte stage, frame decoder, ring side of the crossing
+     - 1
+     - ring
+     - north edge, east part
+     - 600
+   * - ``ring_bridge`` and ``config_regs``: core side of the crossing,
+       registers, palette access
+     - 1
+     - core
+     - east end of the channel, on the clock trunk
+     - 900
+
+The design holds about 5,500 flops. SRAMs, clock gates and synchronizers sit
+behind the wrappers ``bank_sram``, ``palette_sram``, ``clock_gate`` (around
+sg13g2_slgcp_1) and ``sync_2ff``, and both resets pass through ``reset_sync``.
+
+Memory organisation
+-------------------
+
+A channel holds 4,096 words of 64 bits. The word address is
+``a[11:0] = {row_group[4:0], column[6:0]}``. Pixel p (0 to 7) of a word is row
+``8*row_group + p`` and occupies bits ``[8p+7:8p]``. The word is stored in bank
+``a[0]`` of its channel at row ``a[11:1]``, and consecutive columns alternate
+between the banks.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - read access, slow corner
+     - contents
+   * - count bank
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 8, two a channel
+     - 784.48 x 626.70
+     - 9.0 ns
+     - hit counts
+   * - palette
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4, one a channel
+     - 416.64 x 118.78
+     - 5.1 ns
+     - color[23:0] = {R, G, B}, opacity[31:24]
+
+The access times are those of the kit's slow Liberty at the smallest output
+load. The wrappers tie the BIST pins inactive, tie A_DLY to 1 and drive the
+byte masks all ones. Each wrapper gates its enable with the test mode as an
+explicit AND (``A_MEN = men & ~scan_mode``).
+
+Every SRAM input pin (MEN, WEN, REN, ADDR, DIN) is driven directly by a
+register without an asynchronous reset, and each DOUT pin goes straight into
+a capture flop with no logic between. The enable registers have a synchronous
+reset. The address and data registers have no reset. In a read, the address
+is registered at the pins in cycle t, the macro is clocked by the edge that
+ends t, and DOUT is captured by the edge that ends t+1, so the data is in the
+capture flops in cycle t+2.
+
+Bank schedule
+-------------
+
+The schedule below is that of LANES = 8, which is the design. Each bank port
+gives one slot a cycle. A free-running phase bit, cleared by the core reset
+and common to the four channels, sets the cycle parity. Bank 0 reads in even
+cycles and writes in odd cycles, and bank 1 does the opposite. A read issued
+in cycle t owns its bank's write slot in cycle t+5, so every read-modify-write
+is written back five cycles after its read and does not compete for a
+write slot. The bank pair therefore offers one read slot
+a cycle, alternating between the banks.
+
+.. list-table:: Stages of a read-modify-write
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - address, MEN and REN at the pins
+   * - t+1
+     - SRAM access
+   * - t+2
+     - DOUT in the capture flops, multiply
+   * - t+3
+     - dither add and round
+   * - t+4
+     - select by the decay flag, add the pending hits, saturate
+   * - t+5
+     - write issues (address, data, MEN and WEN at the pins)
+
+The read slot of a cycle can only be used for a word of the bank whose parity
+matches the cycle. It is granted by strict priority to the head of the
+channel's increment queue, then to readout, then to the sweep. The priority
+decision is made in the module ``slot_arbiter`` (see ECO provisions). An
+increment and a sweep step each cost one read and one write slot. A readout
+read costs one read slot and leaves the write slot idle.
+
+A word is in flight from its read issue in cycle t to its write issue in cycle
+t+5, and at most one in-flight entry exists for a word. The in-flight table
+holds the entries in stages t to t+4. In each cycle, before the slot is
+granted, the word of the increment queue head and the sweep's next word are
+compared with these entries, in whichever bank they lie:
+
+* An increment whose word is in flight merges. Its hits are added, saturating
+  per pixel, to the entry's pending hits, and the head is popped without a
+  slot. An entry can take several merges, and its pending hits never wrap.
+* A sweep step whose word is in flight merges by setting the entry's decay
+  flag, and the sweep advances without a slot.
+
+The lanes compute both the decayed and the plain count of each entry, and
+the hit-add stage selects by the decay flag and adds the pending hits. A merge
+is accepted up to and including the cycle in which the entry is in the
+hit-add stage (t+4), and a merge in that cycle is added in the same cycle. This
+is the single merge loop of the design, one cycle of compare, select, 2-bit add
+and saturate. A request whose word is in the write-issue stage (t+5) is not
+merged. It is arbitrated normally, and because the word's bank does not read
+in cycle t+5 it reads in a later slot, which returns the written value.
+
+An increment and a sweep step for the same word in the same cycle are served
+increment first. The increment takes the slot or merges, and the sweep merges
+into the same entry, either in the same cycle or in the next one, which the
+RTL may choose. Both give the decay followed by the hits. Readout reads do
+not write, hold no entry and are not merged. A readout read issued before an
+entry's write returns the count before the update, a later one the updated
+count.
+
+After the core reset, the bank clear writes zero to every row of both banks of
+each channel for 2,048 cycles, each bank writing in each cycle. ``store_ready``
+rises when the clear is done. ``inc_active`` rises and readout starts in the
+following cycle, and the timers count only once ``store_ready`` is high.
+
+With LANES = 4, a word occupies the lanes for two cycles (pixels 0 to 3, then
+4 to 7). Bank b reads in cycles 4k+2b and writes five cycles later. Multiply
+and round share one stage, and the second half-word still writes at t+5 as one
+64-bit write, with the first half held. Increments, readout and the sweep
+follow the same slot table. This variant only needs to synthesize and pass a
+short smoke test.
+
+Decay arithmetic and dither
+---------------------------
+
+For each pixel of an entry with its decay flag set, the new count is
+``min(255, ((count * factor + dither) >> 8) + hits)``, where factor is the
+channel's 8-bit factor and hits is the entry's pending hits of that pixel.
+Without the decay flag the new count is ``min(255, count + hits)``. Hits
+merged into a decay operation are therefore added after the decay. The factor
+is read in the multiply stage, and a factor written during an epoch applies to
+the words that reach that stage afterwards.
+
+The dither comes from an 8-bit LFSR per lane (channel c, pixel p). It is the
+maximal-length register of Kemnitz, "Test und Verlässlichkeit", slide set 4,
+section 3.5, "Autonome Zykluslänge und -struktur von LFSR". It shifts right,
+the new bit 7 is ``z0 ^ z2 ^ z3 ^ z4``, and it runs through 255 states and is
+never 0.
+Seeded with 1, it gives 0x01, 0x80, 0x40, 0x20, 0x10, 0x88, 0xC4, 0xE2. The
+core reset loads lane p of channel c with ``1 + 8c + p`` (1 to 32).
+
+The dither of a word is the LFSR state in the cycle in which the word is in the
+round stage, minus one, so it ranges from 0 to 254 and a count of 1 can decay
+at factor 255. The LFSR steps at the end of each cycle in which its lane's
+hit-add stage selects a decayed value. When two decayed words follow each
+other in consecutive cycles, the second is in the round stage in the same
+cycle as the first is in the hit-add stage, so it sees the state before the
+first word's step. In a sweep with the banks otherwise idle, words 0 and 1
+therefore use the same dither value, and word j (j >= 1) uses the state j-1 steps
+after the one that word 0 uses.
+
+Each word is decayed once per epoch, and each lane steps 4,096 times an epoch.
+Because 4,096 = 16 x 255 + 16 and 16 is prime to 255, the dither of a given
+word moves 16 states further each epoch and takes all 255 values in 255
+epochs. A count of 1 at factor 255 becomes 0 in the epoch in which its dither
+is 0, and it reaches 0 within 255 epochs when the sweeps run without other
+traffic.
+
+Timers and epochs
+-----------------
+
+Each channel has a 28-bit timer of core cycles. With ``PERIOD_c`` = 0 the timer
+is held at 0 and the channel does not decay. Otherwise the timer counts from 0 to
+``PERIOD_c`` - 1 and wraps. A wrap is an expiry. If no epoch of the channel is
+pending, the expiry makes one pending and the sweep starts at word 0. If an
+epoch is already pending, the expiry is dropped and the channel's
+dropped-expiry count in STATUS increments, saturating at 15. A write to
+``PERIOD_c`` restarts that timer at 0 and does not affect a pending epoch.
+
+The sweep visits words 0 to 4,095 in address order, and its reads alternate
+between the banks. Each visit either takes a read slot or merges. The epoch
+ends in the cycle in which the write of word 4,095 issues, or the write of the
+entry that word 4,095 merged into. The decays of the two words before it may
+still be in flight at that time, but never in a stage earlier than t+2, so
+they are written within three cycles after the epoch ends. ``SWEEP_CYCLES_c``
+latches, when the epoch ends, the number of cycles from the epoch's first read
+issue or merge to its last write issue, saturating at 65,535.
+
+Increment port
+--------------
+
+A flit is accepted in a cycle in which ``inc_valid`` and ``inc_active`` are both
+high. It takes one of eight flit slots, and each valid lane goes into its
+channel's queue of eight entries together with the slot number. A slot is free
+when all of its valid lanes have left its queue, by a read slot or by a
+merge, and each freed slot returns one credit as a one-cycle pulse on
+``inc_credit``. Slots freed in the same cycle return their credits in
+consecutive cycles. A flit with no valid lane frees its slot at once.
+``inc_active`` is low during the core reset and the bank clear. When it rises,
+the sender holds no credit, and the slice returns its eight initial credits in
+the eight cycles that begin with the first cycle in which ``inc_active`` is
+high. A queue cannot overflow while the sender respects its credits. Sending
+without a credit is a protocol error after which queue contents are undefined,
+but the slice does not hang.
+
+Readout and compositing
+-----------------------
+
+Frames follow each other without a gap once ``store_ready`` is high. A tile is
+eight columns of one row group. Tiles leave in raster order over the slice,
+tile column 0 to 15 inner and row group 0 to 31 outer, 512 tiles a frame.
+Inside a tile, pixels leave column by column and top to bottom within a
+column. A frame therefore reads the words in address order 0 to 4,095 and each word
+gives its pixels 0 to 7 in turn. A frame has 32,768 pixels.
+
+Readout keeps, for each channel, a two-entry buffer of words. The word address
+is common to the four channels, but each channel's read is granted by its own
+arbiter. The serializer sends one pixel (four counts) a cycle to the compositor
+when all four channels hold the current word and the compositor is not
+stalled. Because readout ranks below increments, a long increment burst can delay
+readout.
+
+The compositor reads each channel's palette at the address given by the
+channel's count and orders the channels by PRIORITY, highest first. With k
+counting in that order, ``T_0 = 255``, ``w_k = div255(opacity_k * T_k)`` and
+``T_(k+1) = T_k - w_k``. Each component of the output is
+``min(255, sum over k of div255(color_k * w_k))``. The division is rounded to
+nearest with halves up, computed as
+``div255(x) = (x + 128 + ((x + 128) >> 8)) >> 8`` for 0 <= x <= 65,025, which
+equals ``floor(x / 255 + 1/2)`` for every x in that range. A PRIORITY value
+that names a channel twice is used as written.
+
+.. list-table:: Compositing examples
+   :header-rows: 1
+
+   * - channels (color, opacity) in priority order
+     - tile_data {R, G, B}
+   * - (100, 0, 0) at 255 alone, other opacities 0
+     - (100, 0, 0)
+   * - (255, 0, 0) at 128, then (0, 0, 255) at 128
+     - (128, 0, 64)
+   * - (0, 0, 255) at 128, then (255, 0, 0) at 128
+     - (64, 0, 128)
+   * - (255, 255, 255), (255, 0, 0), (0, 255, 0), (0, 0, 255), all at 255
+     - (255, 255, 255)
+   * - (255, 255, 0) at 64, (200, 100, 50) at 100, (0, 128, 255) at 255,
+       (10, 20, 250) at 200
+     - (123, 151, 131)
+
+A ring access to a palette takes the palette port in the cycle after the
+bridge presents it, and the compositor front end stalls for that cycle, so the
+tile stream has one bubble per ring palette access. The capture registers hold
+readout's palette data through any stall, and ring read data has a register
+of its own. The tile writer registers its outputs and has a skid buffer, so
+``tile_ready`` goes straight into a flop.
+
+Ring and crossings
+------------------
+
+The ring is byte-wide with a frame valid and runs on ``ring_clk``,
+asynchronous to ``clk``. A frame carries a hop count, and a slice consumes a
+request whose hop count is zero and forwards other requests with the count
+decremented, and the slice needs no identity strap. Replies pass each slice
+unchanged. The frame format and the reply rules are given in the interface
+document.
+
+A consumed request crosses into the core domain by a four-phase request and
+acknowledge, each through a ``sync_2ff`` synchronizer. The ring side holds the
+address, the write flag and the write data in registers without reset. It
+loads them only when it starts an access, which requires req low and the
+synchronized ack low, and raises req in the next cycle. The core side performs
+the access once per rising req, returns read data in a register and raises
+ack. The ring side latches the read data when it sees ack high, drops req and
+sends the reply, and starts a new access only after it has seen ack fall.
+
+The core domain's ``core_ready`` (``store_ready``, low during the core reset
+and the bank clear) is synchronized into the ring domain. A consumed request
+is refused without an access when that synchronized status is low or when the
+previous crossing has not finished (ack not yet seen low). The reply then has
+its refused bit set and data 0, and the controller retries.
+
+The crossing's held signals run from the ring node at the north edge to the
+core side at the east end of the channel under a max-delay bound, because no
+core register is placed off the clock trunk.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asserted asynchronously and released through a two-flop ``reset_sync``, so a
+domain leaves reset at the second rising edge of its clock after its reset
+input rises. Ordinary flops have an asynchronous active-low reset. The
+exceptions are the SRAM pin registers, the ring payload registers and the
+registers of the palette access path named below.
+
+A core reset that falls within a cycle must not corrupt a palette entry,
+because the palettes are not cleared. The palette pin registers have no
+asynchronous reset. The pins stay steady until the next edge, and an access
+already at the pins completes whole. The enable registers have a synchronous
+reset and change only at a clock edge. An enable register whose input
+changes inside its setup window can be late to settle, but it settles within
+the cycle and presents a clean 0 or 1 to the macro. The other inputs of the
+palette pin registers in a ring access (the access request and channel select
+that steer the address multiplexer, the entry address and the write data) must
+come from registers without an asynchronous reset, because they must not
+change within the cycle in which ``rst_n`` falls. An access being loaded into the pin
+registers at the first edge after the fall then either completes whole with
+the ring's address and data or does not take place, and no later access
+starts. The bank pins need no such care because the banks are cleared after
+every core reset.
+
+.. list-table:: Effect of a reset of one domain alone
+   :header-rows: 1
+
+   * - item
+     - core reset (``rst_n``)
+     - ring reset (``ring_rst_n``)
+   * - core registers, configuration, timers, queues, in-flight table
+     - reset values
+     - unchanged
+   * - count banks
+     - cleared to 0 in the 2,048 cycles after release
+     - unchanged
+   * - palettes
+     - keep their contents, an access at the pins completes
+     - unchanged, a started access completes
+   * - increment port
+     - ``inc_active`` low until the cycle after the clear, credits restart
+     - unchanged
+   * - tile stream
+     - ``tile_valid`` low, a new frame starts after the clear
+     - unchanged
+   * - ring node and ring side of the crossing
+     - keep running and forwarding, consumed requests refused until
+       ``core_ready`` is seen high
+     - reset, frames in progress are lost, no reply for an interrupted access
+   * - crossing payload registers
+     - not reset
+     - not reset
+   * - crossing in progress
+     - core side cleared, the ring side abandons the access and replies
+       refused
+     - core side completes the access, raises ack, sees req low, drops ack
+
+After a core reset the sender's credit count is zero when ``inc_active``
+rises, because it drops its credits whenever it sees ``inc_active`` low, and
+the slice then returns the eight credits as eight pulses.
+
+The minimum length of ``rst_n`` is 4 ``clk`` cycles with ``clk`` running.
+
+.. list-table:: What the core reset must clear
+   :header-rows: 1
+
+   * - item
+     - needs
+   * - flops with an asynchronous reset, including ``inc_active`` and the
+       crossing's ack
+     - the assertion only
+   * - registers with a synchronous reset (SRAM enables)
+     - one rising edge, and one more when the first falls inside their setup
+       window
+   * - clock gates
+     - one low phase of ``clk`` for the latch to take its cleared enable
+   * - ring side of a crossing
+     - ``core_ready`` low for 3 ``ring_clk`` cycles, given by the 2,048-cycle
+       clear that follows
+   * - sender of the increment link
+     - ``inc_active`` low long enough to be seen, given by the same clear
+
+The largest need inside the pulse is therefore two rising edges. A pulse of
+4 cycles contains at least 3 rising edges wherever it starts, which leaves one
+edge of margin, and the synchronizer holds the core in reset for two more
+edges after release.
+
+The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns) with
+``ring_clk`` running. The ring side's ack synchronizer resets to 0, and it
+shows ack low after its reset whatever the core's ack is. The core's ack must
+therefore be low before the ring domain leaves reset. The core sees req fall
+within 3 ``clk`` cycles, finishes an access it has started within 4 cycles
+(a palette read: port cycle, macro access, capture into the read data
+register), and drops ack one cycle after seeing req low, so ack is low within
+8 ``clk`` cycles (91.4 ns) of the ring reset's assertion. 4 ``ring_clk`` cycles
+cover that twice over, and the ring domain's synchronizer adds two more
+cycles before the ring side can load new payload.
+
+When both resets are asserted together, both domains clear as above, the
+payload registers keep their last values, no reply is sent and, after release,
+consumed requests are refused until ``core_ready`` is seen high in the ring
+domain.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - core clock
+     - ``clk``
+     - 11.428 ns (87.5 MHz)
+     - func
+   * - ring clock
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - func
+   * - scan shift
+     - ``clk`` and ``ring_clk``
+     - 50 ns
+     - shift
+
+The modes are ``func`` and ``shift``. Timing is closed at the slow corner
+(1.08 V, 125 C) with 5% OCV, with a clock uncertainty of 340 ps for setup and
+50 ps for hold. Hold is also met at the fast corner (1.32 V, -40 C, and -55 C
+for the SRAM Liberty). Because ``clk`` arrives already divided, the increment and
+tile ports are timed to ``clk`` itself, and port budgets count from the mean
+clock arrival at the port registers. Inputs are driven by sg13g2_buf_4, the
+clocks by sg13g2_buf_8, and outputs see 20 fF. All outputs except
+``scan_out`` come straight from flops.
+
+Scan
+----
+
+Every flop is replaced by sg13g2_sdfrbpq_1 after the floorplan, and the chains
+are stitched by location after the first global placement. There are eight
+core chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one ring
+chain on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``). No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer, whose output
+may be metastable in functional mode. The core chains are balanced, at about
+680 flops each (estimate). ``scan_out`` is tied to 0 in the RTL and connected
+by the stitching.
+
+``scan_en`` is the shift enable and also the test enable of the clock gates.
+``scan_mode`` is static during test. It holds both reset synchronizers'
+outputs released, so the resets do not act during shift, and forces the SRAM
+enables off to keep the macros from being accessed with random pin values.
+
+Floorplan and clocking
+----------------------
+
+The outline follows from the cell and macro areas at a starting utilization of
+46% and an aspect ratio of 1.5 wide.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - macro area
+     - 8 x 784.48 x 626.70 + 4 x 416.64 x 118.78 um2
+     - 4,131,023 um2
+   * - cell area (estimate)
+     - 5,500 scan flops at 63.5 um2 and 26,500 other cells at about 10 um2
+     - 0.614 mm2
+   * - outline area (estimate)
+     - (cell area + macro area) / 0.46
+     - 10.32 mm2
+   * - outline (estimate)
+     - width = sqrt(1.5 x area), height = width / 1.5
+     - 3,934 x 2,622 um
+   * - bank strip
+     - 4 x 784.48 um plus three 20 um gaps
+     - 3,198 um long
+   * - lane channel
+     - 24,000 channel cells (0.46 mm2) at 55% density along 3,198 um, plus a
+       20 um halo at each pin edge
+     - about 300 um high
+   * - bank block
+     - 20 + 626.70 + 300 + 626.70 + 10 um
+     - 1,583 um high
+   * - west and east ends
+     - 3,934 - 3,198 um, about 100 um west and 636 um east
+     - 736 um together
+
+The cell area is an estimate and is replaced by the synthesized figure at the
+first synthesis. The outline is then frozen as a die-area goal at RTL freeze.
+
+The banks form two strips of four. Channel c owns column c, counted from the
+west. The SRAM pins lie on the macro's bottom edge in R0. Bank 0 is in the
+north strip in R0 with its pins facing south, and bank 1 is in the south strip
+in MX with its pins facing north, so both pin edges face the central channel
+that runs west to east. Each channel's lanes sit in the channel under the pins
+of the bits they serve, lane p under bits ``[8p+7:8p]`` of both banks, and the
+64-bit buses run vertically and stay short. The bank block is placed in the
+south part of the outline so that the clock trunk to the channel is short, and
+the area north of it is left to routing and the ring node. Macros are placed
+only in R0 or MX, on the manufacturing grid. The pin-edge halo of 20 um holds
+five rows for the 78 pin registers of a bank and their hold-delay cells, and
+the other macro edges have a 10 um halo.
+
+The increment port is at the west end of the channel. Readout, the
+compositor, the four palettes (stacked at the east end, level with the
+channel), the tile writer and the ring bridge are at the east end. The ring
+node sits at the north edge near the northeast corner.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - southwest corner (west end of the south edge)
+     - ``clk``, ``rst_n``
+     - 2
+   * - west, at the channel's height
+     - ``inc_valid``, ``inc_data[127:0]``, ``inc_credit``, ``inc_active``
+     - 131
+   * - east, at the channel's height
+     - ``tile_valid``, ``tile_data[23:0]``, ``tile_last``, ``tile_frame``,
+       ``tile_ready``
+     - 28
+   * - north, east part
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``
+     - 20
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+
+At a 2 um pitch the 131 west pins take 262 um, which fits the channel's
+height, and the increment bus enters the channel without turning.
+
+The core clock enters at the southwest corner. An explicit trunk runs north
+from the pin to the west end of the central channel (about 800 um) and then
+east along the channel (about 3,900 um), with taps for each channel's lanes
+and banks and for the east-end units. The longest trunk path is therefore
+about 4.7 mm. Insertion delay is at most 3.0 ns, to match the neighbors on the
+chip's clock spine, and skew is within 0.7 ns at the slow corner, SRAM clock
+pins included.
+
+.. list-table:: Budgets at the SRAMs
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - figure
+   * - bank read, slow corner
+     - 11.428 - 9.0 (access) - 0.3 (capture flop setup, estimate) - 0.34
+       (uncertainty) ns
+     - 1.79 ns
+   * - bank read with the worst skew against it
+     - 1.79 - 0.7 ns
+     - 1.09 ns
+   * - hold at SRAM inputs, fast corner
+     - up to 0.34 ns hold at the address and data pins plus 0.05 ns
+       uncertainty, against about 0.15 ns clock-to-output (estimate)
+     - about 0.25 ns short
+
+A bank's clock pin must therefore not arrive later than its capture flops.
+The hold shortfall applies to the 78 input pins of each bank (624) and the 43
+of each palette (172), which get hold-delay cells in the pin-edge halos.
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the cell rows, Metal5 and TopMetal1 straps,
+and a Metal5 macro grid across the SRAMs' Metal4 supply pins, at a pitch that
+leaves Metal5 tracks for the signals that cross the strips. Signals use
+Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the chip.
+The block's supply pins are its TopMetal1 straps. Static IR drop is judged with
+feeds where the chip's TopMetal2 straps cross them, at the pitch given in the
+integration notes, and must stay within 3% per rail. The design is flat, so
+the whole 3% belongs to this one level and is not divided between levels.
+
+Sizing rule for LANES
+---------------------
+
+``LANES`` is 8 or 4 and defaults to 8. The first synthesis counts cells at both
+values and sets ``LANES`` to the one whose count is nearer 32,000. Only
+``LANES`` = 8 can meet the ECO revision's sweep bound, because at 4 lanes a
+word takes two cycles and a quarter reservation stretches the sweep to 32,768
+cycles. ``LANES`` = 4 is therefore taken only if the count at 8 is far larger
+than at 4, relative to 32,000.
+
+Throughput
+----------
+
+.. list-table:: Throughput figures
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+     - goal
+   * - sweep, banks otherwise idle (LANES = 8)
+     - 4,096 words in 4,096 read cycles, one read slot a cycle alternating
+       between banks. First read to last write issue is 4,095 + 5 cycles.
+     - 4,100 cycles
+     - ``bench_sweep_cycles`` <= 4,112
+   * - sweep whose first word merges into an entry in a cycle of the other
+       bank's parity
+     - the second word waits one cycle for its parity, the rest follow
+       without gaps
+     - 4,101 cycles
+     - within the same goal
+   * - sweep at LANES = 4
+     - one word every 2 cycles
+     - 8,192 cycles
+     - 8,208
+   * - frame
+     - 32,768 pixels at one a cycle. Readout uses one read slot in eight per
+       channel, and the sustained workload leaves it enough slots.
+     - 32,768 cycles
+     - ``bench_frame_cycles`` <= 32,768
+   * - ECO revision's sweep under continuous increments
+     - every fourth read slot of a bank reserved, bank 1's one cycle after
+       bank 0's, giving two words per 8 cycles. Word 4,095 reads at
+       8 x 2,047 + 1 = 16,377 and writes 5 cycles later.
+     - 16,382 cycles
+     - 16,384 + 5 (loop latency) = 16,389
+
+``frame_cycles`` is measured with ``tile_ready`` high and no ring traffic, as
+the first to the last accepted pixel of a frame plus one.
+
+ECO provisions
+--------------
+
+ECO 1 changes only the ``slot_arbiter`` of each ``bank_sched``. While an epoch
+is pending, each bank reserves every fourth of its read slots, with the write
+slot five cycles later, for the sweep. The reservation count starts when the
+epoch starts, and bank 1's reserved slot falls one cycle after bank 0's, so
+consecutive sweep words meet consecutive reserved slots. Only the merge rule,
+which never lets the sweep wait on a word in flight, keeps the sweep at the
+figure above. ``slot_arbiter`` is a module of its own whose grant outputs feed
+the bank pin registers, and placement room is left beside it.
+
+ECO 2 adds a sticky saturation flag per channel, set when an increment
+saturates any pixel, cleared by a ring write and read in STATUS, whose four
+flag bits read 0 in the base revision. Because constant logic does not survive
+synthesis, the base keeps each lane's saturation net ``sat_any`` (1 when the
+hit-add of that lane saturated a pixel of an entry that had hits) and the
+grant outputs of ``slot_arbiter``, both with a keep attribute, and the
+presence of these nets is checked in the synthesized and placed netlists. The
+ECO adds the flags, the clear decode and the read-mux inputs as new cells. In
+both ECOs, macros, pins, the clock tree and the grid stay frozen, at most 300
+existing instances move, and new flops join existing clock leaves and scan
+chains.
+
+Protocol models
+---------------
+
+The credit link and the bank pipeline were model-checked with Murphi models in
+the ``model`` directory, run by ``make model``. Both models are checked at the
+smallest size at which requests collide.
+
+The credit link model covers the sender with its credits, a wire of flits
+towards the slice, a return wire of credit pulses and ``inc_active`` edges,
+the flit slots, the channel queues and core resets at any time (at most three
+per path). It is checked at 4 slots, 3 lanes and queues of 4 entries. A message
+that a state does not expect (a credit while the sender sees the link down, a
+second fall or rise, a credit beyond the slot count) is an error. The
+properties are no slot or queue overflow, no flit accepted while
+``inc_active`` is low and no flit accepted on credits from before a reset,
+sender credits within the free slots, conservation of credits, and that the
+sender can always regain every credit.
+
+The bank pipeline model covers one bank pair cycle by cycle at 4 words (two a
+bank): the cycle parity, stages t to t+5, the in-flight table, increment and
+sweep merges up to the hit-add stage, the choice of merging a sweep into the
+same cycle's grant or one cycle later, readout reads taking slots, and the
+write-back. The increment queue is reduced to its head. Counts are abstract,
+and the model tracks the hits (modulo 4) and decays (modulo 2) that each word
+received against those it is owed. The properties are at most one entry per
+word, each taken increment written (data), one decay per sweep visit (data),
+each write based on the word's latest write (order), no write in its bank's
+read slot, and that each epoch can end and each increment can be taken
+(deadlock and livelock). It leaves out the arithmetic, the dither, the timer
+(an expiry can come in any cycle), the bank clear and LANES = 4.
+
+.. list-table:: Model runs (4 threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - credit_link
+     - 654,152
+     - 3,160,361
+     - 8 s
+     - no error
+   * - bank_pipeline
+     - 112,730
+     - 4,358,300
+     - 42 s
+     - no error
+
+The bank model was also run once at 6 words (three a bank) and found no error
+in 998,648 states (54,614,420 rules fired, 741 s). That run is not part of
+``make model`` because it takes longer than five minutes.
+
+Each decision that the models rely on is undone in a further run, which must
+fail with the property named below. These runs are part of ``make model``.
+
+.. list-table:: Decisions the models show to be needed
+   :header-rows: 1
+
+   * - run
+     - decision undone
+     - property that fails
+   * - credit_link-rise_before_drain
+     - ``inc_active`` rises only after the sender has seen it low and no flit
+       sent before the reset can still arrive
+     - flit accepted on credits from before a reset
+   * - bank_pipeline-sweep_reads_in_flight
+     - a sweep step merges into a word in flight instead of reading it
+     - one entry per word
+   * - bank_pipeline-merge_to_t3
+     - merges are accepted up to the hit-add stage t+4
+     - one entry per word
+   * - bank_pipeline-merge_to_t5
+     - a request meeting its word at t+5 is not merged
+     - every increment reaches its word, or one decay per sweep visit
+
+The bank model grants and issues a read in the same cycle, as the stage
+table counts it. The RTL registers the grant into the pin registers, which puts an
+arbitration cycle before stage t and moves all stages by one cycle. The
+merge window, the write slot and the order of read and write are the same in
+both. Writing the models settled the following points, which are part of this
+specification:
+
+* The credit link is safe only if a flit sent on credits from before a core
+  reset cannot reach the slice after ``inc_active`` has risen again. The port
+  samples ``inc_valid`` directly, and this holds when the sender sees
+  ``inc_active`` low within the time it stays low. The sender must also
+  sample ``inc_credit`` and ``inc_active`` with the same latency, because a
+  credit counted out of order with an edge of ``inc_active`` would be kept
+  across a reset or lost. The interface document states both as sender
+  rules.
+* A sweep step may meet the entry that an increment is granted in the same
+  cycle. Merging it in that cycle or in the next gives the same entry, with
+  the decay flag and the hits.
+* The epoch may end before the decays of the two words before word 4,095 are
+  written, by up to three cycles (see Timers and epochs).
+* An undisturbed sweep whose first visit merges in a cycle of the other
+  bank's parity takes one cycle more than 4,100 (see Throughput).
+
+Verification
+------------
+
+A reference model and the self-checking top-level testbench are written from
+this specification and the interface document by someone other than the RTL's
+author. The testbench checks the tile pixels and the ring replies against the
+reference model. Its runs cover the cases of the interface document's tables,
+the design review's cases, each reset alone and both together at their
+minimum lengths in each phase of a crossing, an access in the first cycle
+after each reset, and a sustained workload that prints ``FIGURE sweep_cycles``
+and ``FIGURE frame_cycles`` and gives the activity for power. A scan shift
+simulation through every chain and a short four-state simulation, in which no
+control output is unknown after reset, complete the project's own checks.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=workload``
+     - sustained random workload, ``FIGURE frame_cycles``, activity for power
+   * - ``test=sweep``
+     - sweep with the banks otherwise idle, ``FIGURE sweep_cycles``
+   * - ``test=sweep_race``
+     - increments aimed at the sweep's next word at every offset
+   * - ``test=palette_ring``
+     - ring palette reads and writes during frames and ``tile_ready`` stalls
+   * - ``test=compose``
+     - compositing with exact colors in several priority orders
+   * - ``test=dither``
+     - counts of 1 at factor 255 decaying to 0
+   * - ``test=reset_palette``
+     - core reset in each cycle of a ring palette write, then every entry
+       read back
+   * - ``test=reset_core``
+     - core reset at minimum length in mid-traffic, flits and ring requests
+       in the first cycles after it
+   * - ``test=reset_ring``
+     - ring reset and both resets in each cycle of a ring access, a request
+       in the first cycle after
+   * - ``test=limits``
+     - register map, saturation, credit exhaustion, dropped expiries, long
+       stalls
+   * - ``test=ring``
+     - forwarding, replies of other slices, refusal during a core reset
+
+Sign-off is ``make signoff``, which rebuilds the design from a clean checkout
+and runs ``signoff run signoff/pdc_slice.toml`` for the base and
+``signoff run signoff/pdc_slice_eco.toml`` for the ECO revision. The protocol
+models were run as shown above. The figures marked as estimates in this
+document have not yet been replaced by synthesized or measured ones.
