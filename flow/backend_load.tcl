@@ -13,7 +13,27 @@ proc load_corners {} {
   source $::rc_script
 }
 
-# clock arrival at a sink: the middle of its early and late rising edges, so that the derates cancel
+# hold repair with delay cells alone
+proc repair_hold {margin} {
+  set_dont_use {sg13g2_buf_* sg13g2_inv_*}
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use {sg13g2_buf_* sg13g2_inv_*}
+  set_dont_use $::layout_dont_use
+}
+
+# markers in a report of the router's checker
+proc marker_count {file} {
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $handle
+  return $count
+}
+
+# clock arrival at a sink: the middle of its early and late rising edges, so that the derates cancel;
+# the path search of a session with two corners holds the first one's alone
 proc sink_arrival {pin clock corner} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -32,35 +52,58 @@ proc sink_arrival {pin clock corner} {
   expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}
 }
 
-# arrivals of clk at every register and macro clock pin: {pin_name arrival} in ns
+# arrivals of a clock at every register and macro clock pin, in ns
 proc clock_arrivals {clock corner} {
   worst_slack -max -corner $corner
-  worst_slack -min -corner $corner
   set found {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [sink_arrival $pin $clock $corner]
-    if {$arrival ne ""} { lappend found [get_full_name $pin] $arrival }
+    if {$arrival ne ""} { dict set found $pin $arrival }
   }
   return $found
 }
 
-# insertion delay and skew of each clock at each corner, macros included
+# insertion delay and skew of each clock, macros included
 proc clock_summary {file label corner} {
   foreach clock {clk ring_clk} {
-    if {1} {
-      set arrivals [dict values [clock_arrivals $clock $corner]]
-      if {![llength $arrivals]} { stage_fail "no propagated arrival of $clock at the $corner corner" }
-      set latest [tcl::mathfunc::max {*}$arrivals]
-      set earliest [tcl::mathfunc::min {*}$arrivals]
-      puts $file [format "%s: %s at %s, %d sinks: insertion delay %.3f ns, earliest %.3f ns, skew %.3f ns" \
-        $label $clock $corner [llength $arrivals] $latest $earliest [expr {$latest - $earliest}]]
-    }
+    set arrivals [dict values [clock_arrivals $clock $corner]]
+    if {![llength $arrivals]} { stage_fail "no propagated arrival of $clock at the $corner corner" }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts $file [format "%s: %s at %s, %d sinks: insertion delay %.3f ns, earliest %.3f ns, skew %.3f ns" \
+      $label $clock $corner [llength $arrivals] $latest $earliest [expr {$latest - $earliest}]]
   }
 }
 
 # setup at the slow corner, hold at both
 proc timing_summary {file label} {
   puts $file [format "%s: setup WNS %.3f ns, TNS %.3f ns (slow); hold WNS %.3f ns (fast), %.3f ns (slow)" $label \
-    [worst_slack -max -corner slow] [total_negative_slack -max] \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
     [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+}
+
+# clock pins of the flops that a net reaches, through repair buffers
+proc flops_behind {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend found [sta::db_to_sta_pin [$inst findITerm CLK]]
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set found [concat $found [flops_behind [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+
+# clock pins of the flops that capture a macro's outputs
+proc macro_capture_pins {inst} {
+  set found {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set found [concat $found [flops_behind [$output getNet]]]
+    }
+  }
+  return $found
 }

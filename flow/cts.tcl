@@ -33,14 +33,15 @@ proc pin_center {inst pin} {
   list [microns $x] [microns $y]
 }
 
-# new clock buffer at a place, driving a new net of the same name
+# New clock buffer at a place, driving a new net. The net's name differs from the buffer's,
+# because a SPEF file that maps one name to both leaves the net unannotated.
 proc clock_buffer {name master location input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   lassign $location x y
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_output]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::trunk_cells $inst
@@ -65,7 +66,7 @@ proc trunk_run {name from to input} {
 # with one node under each channel's bank clock pins and one at the east end
 set trunk_master sg13g2_buf_16
 set tap_master sg13g2_buf_8
-set trunk_repeater_distance 420.0
+set trunk_repeater_distance 850.0
 set trunk_cells {}
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -88,7 +89,6 @@ dict set nodes east $net
 
 # sinks by tap: each channel's lanes in a west and an east half, its two banks, and at the east end
 # the units beside the channel, those north of it, and the palettes
-set lane_taps {}
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -98,11 +98,13 @@ foreach iterm [$clock_net getITerms] {
     dict lappend sinks banks$channel $iterm
     continue
   }
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [regexp $palette_name_pattern $name]} {
     dict lappend sinks palettes $iterm
     continue
   }
-  if {![[$inst getMaster] isSequential]} { stage_fail "$name/[[$iterm getMTerm] getName] on clk is no clock pin" }
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    stage_fail "$name/[[$iterm getMTerm] getName] on clk is neither a register's nor a known macro's clock pin"
+  }
   lassign [$inst getLocation] x y
   set x [microns $x]
   set y [microns $y]
@@ -159,7 +161,6 @@ detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 set trunk_nets [lmap inst $trunk_cells { [[$inst findITerm X] getNet] getName }]
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
@@ -179,7 +180,9 @@ foreach inst [$block getInsts] {
 set leaf_nets [lmap {tap net} $tap_nets { if {[string match banks* $tap] || $tap eq "palettes"} continue; $net getName }]
 set ring_net [[[$block findBTerm ring_clk] getNet] getName]
 set cluster_size 8
-clock_tree_synthesis -clk_nets [concat $leaf_nets $gated_nets $ring_net] -sink_clustering_size $cluster_size \
+clock_tree_synthesis -clk_nets [concat $gated_nets $ring_net] -sink_clustering_size $cluster_size \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $cluster_size \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -188,4 +191,129 @@ set leaves_built [clock seconds]
 
 set summary [open $stage_reports/cts_summary.txt w]
 clock_summary $summary "leaf trees" slow
+
+# tap that feeds a clock pin, up through the leaf tree and the clock gates
+proc feeding_tap {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match clock_tap_* [$driver getName]]} { return $driver }
+    set iterm [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+  }
+  return ""
+}
+set tap_pins {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  set tap [feeding_tap [sta::sta_to_db_pin $pin]]
+  if {$tap eq ""} { stage_fail "[get_full_name $pin] is fed by no tap" }
+  dict lappend tap_pins [$tap getName] $pin
+}
+
+# capture flops of the macros on a tap
+proc capture_pins {tap} {
+  set found {}
+  foreach iterm [[[[$::block findInst $tap] findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { set found [concat $found [macro_capture_pins [$iterm getInst]]] }
+  }
+  return $found
+}
+
+# Taps nearer the root are held back by buffers in front of them until every tap's latest sink
+# comes within one buffer of the latest overall. Each macro tap is held back until its pins come
+# 0.3 ns before their earliest capture flop: never later, because the bank read path leaves about
+# 1.1 ns, and early enough to spare some hold delay at the SRAM inputs within the 0.7 ns of skew.
+set pad_master sg13g2_buf_4
+set first_pad_delay 0.2
+set sram_lead 0.3
+set pad_limit 16
+proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
+proc earliest {pins} { tcl::mathfunc::min {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
+proc pad_tap {tap count} {
+  set inst [$::block findInst $tap]
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set pad [insert_buffer -buffer_cell $::pad_master -load_pins [get_pins $tap/A] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${tap}_pad -net_name ${tap}_padded]
+    dict lappend ::pads $tap [get_full_name $pad]
+  }
+}
+set pads {}
+set pad_delays {}
+set lane_taps [lmap tap [dict keys $tap_pins] { if {[string match *_banks* $tap] || [string match *_palettes $tap]} continue; set tap }]
+set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }]]
+set pad_delay $first_pad_delay
+dict for {tap pins} $tap_pins {
+  dict set pads $tap {}
+}
+for {set round 0} {$round < 6} {incr round} {
+  set added {}
+  dict for {tap pins} $tap_pins {
+    set now [latest $pins]
+    dict set before $tap $now
+    set target [expr {$tap in $lane_taps ? $goal : [earliest [capture_pins $tap]] - $sram_lead}]
+    dict set targets $tap $target
+    set delay [expr {[dict exists $pad_delays $tap] ? [dict get $pad_delays $tap] : $pad_delay}]
+    set count [expr {int(floor(($target - $now) / $delay))}]
+    set count [expr {min($count, $pad_limit - [llength [dict get $pads $tap]])}]
+    if {$count <= 0} continue
+    pad_tap $tap $count
+    dict set added $tap $count
+  }
+  if {![dict size $added]} break
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {tap count} $added {
+    dict set pad_delays $tap [expr {max(0.02, ([latest [dict get $tap_pins $tap]] - [dict get $before $tap]) / $count)}]
+  }
+  set measured [lsort -real [dict values $pad_delays]]
+  set pad_delay [lindex $measured [expr {[llength $measured] / 2}]]
+}
+set pad_cells [concat {*}[dict values $pads]]
+set_dont_touch [concat [lmap inst $trunk_cells { $inst getName }] $pad_cells]
+set balanced [clock seconds]
+clock_summary $summary "balanced taps" slow
+foreach tap [lsort [dict keys $tap_pins]] {
+  puts $summary [format "  %-26s %4d sinks, %2d pads, arrivals %.3f to %.3f ns, target %.3f ns" $tap \
+    [llength [dict get $tap_pins $tap]] [llength [dict get $pads $tap]] [earliest [dict get $tap_pins $tap]] \
+    [latest [dict get $tap_pins $tap]] [dict get $targets $tap]]
+}
+timing_summary $summary "before repair"
+
+# setup at the slow corner, then hold with delay cells; the margin covers the SRAM inputs, whose
+# hold needs about 0.4 ns at the fast corner
+set hold_margin 0.1
+repair_timing -setup
+repair_hold $hold_margin
+detailed_placement
+global_connect
+estimate_parasitics -placement
+set repaired [clock seconds]
+
+timing_summary $summary "after repair"
+clock_summary $summary "after repair" slow
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} { incr hold_cells }
+}
+puts $summary "delay cells: $hold_cells"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  > $stage_reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $stage_reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_reports/cts_limits.rpt
+report_cts -out_file $stage_reports/cts_tree.rpt
+
+if {[catch {check_placement -verbose -report_file_name $stage_reports/cts_placement.rpt} message]} {
+  stage_fail "check_placement: $message"
+}
+
+write_db $build/cts.odb.next
+write_def $build/cts.def
+file rename -force $build/cts.odb.next $build/cts.odb
+
+puts $summary [format "run time: trunk and taps %d s, leaf trees %d s, tap balance %d s, repair %d s, checks and writes %d s" \
+  [expr {$trunk_built - $started}] [expr {$leaves_built - $trunk_built}] [expr {$balanced - $leaves_built}] \
+  [expr {$repaired - $balanced}] [expr {[clock seconds] - $repaired}]]
 close $summary
