@@ -3,6 +3,7 @@ module bank_sched #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sram_rst_n,
   input  logic             slot_open,
   input  logic             slot_bank,
   input  logic             store_ready,
@@ -188,9 +189,10 @@ module bank_sched #(
   assign write_select[0] = entry_valid[4] & ~entry_address[4][0];
   assign write_select[1] = entry_valid[4] & entry_address[4][0];
 
-  // enables reset synchronously so that an access at the pins completes whole
+  // enables take the reset at a clock edge, so that an access at the pins
+  // completes whole
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sram_rst_n) begin
       bank_enable <= '0;
       bank_write <= '0;
       bank_read <= '0;

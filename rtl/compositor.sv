@@ -1,6 +1,7 @@
 module compositor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         scan_en,
   input  logic         scan_mode,
   input  logic [7:0]   priority_order,
@@ -77,9 +78,10 @@ module compositor (
   logic [7:0]  palette_address_q [CHANNELS];
   logic [31:0] palette_dout [CHANNELS];
 
-  // enables take a synchronous reset so that an access at the pins completes
+  // enables take the reset at a clock edge, so that an access at the pins
+  // completes whole and none starts half way
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sram_rst_n) begin
       palette_enable_q <= '0;
       palette_write_q <= '0;
       palette_read_q <= '0;
@@ -159,13 +161,25 @@ module compositor (
   logic land_last_q;
   logic land_frame_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // ring access tracking answers the bridge, so it resets at a clock edge too
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       ring_issue_q <= 1'b0;
       ring_land_q <= 1'b0;
       palette_done_q <= 1'b0;
       ring_read_issue_q <= '0;
       ring_read_land_q <= '0;
+    end else begin
+      ring_issue_q <= palette_req;
+      ring_land_q <= ring_issue_q;
+      palette_done_q <= ring_land_q;
+      ring_read_issue_q <= ring_select & {CHANNELS{~palette_write}};
+      ring_read_land_q <= ring_read_issue_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_valid_q <= 1'b0;
       issue_last_q <= 1'b0;
       issue_frame_q <= 1'b0;
@@ -173,11 +187,6 @@ module compositor (
       land_last_q <= 1'b0;
       land_frame_q <= 1'b0;
     end else begin
-      ring_issue_q <= palette_req;
-      ring_land_q <= ring_issue_q;
-      palette_done_q <= ring_land_q;
-      ring_read_issue_q <= ring_select & {CHANNELS{~palette_write}};
-      ring_read_land_q <= ring_read_issue_q;
       issue_valid_q <= pixel_take;
       issue_last_q <= pixel_last;
       issue_frame_q <= pixel_frame;

@@ -3,6 +3,7 @@ module count_store #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic         inc_valid,
@@ -13,7 +14,7 @@ module count_store #(
   input  logic [31:0]  factor,
   input  logic [111:0] period,
   input  logic [3:0]   period_write,
-  input  logic [11:0]  fetch_addr,
+  input  logic [47:0]  fetch_addr,      // channel c at [12c+11:12c]
   input  logic [3:0]   fetch_req,
   output logic [3:0]   fetch_grant,
   output logic [3:0]   fetch_valid,     // 3 cycles after fetch_grant (FETCH_LATENCY)
@@ -55,12 +56,13 @@ module count_store #(
     assign slot_bank = ~phase[PHASE_BITS-1];
   end
 
-  // bank clear after reset
+  // bank clear after reset, from the first cycle in which the pin enables
+  // are out of reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_row <= '0;
       store_ready <= 1'b0;
-    end else if (!store_ready) begin
+    end else if (!store_ready & sram_rst_n) begin
       clear_row <= clear_row + 11'd1;
       store_ready <= &clear_row;
     end
@@ -128,6 +130,7 @@ module count_store #(
     ) u_sched (
       .clk           (clk),
       .rst_n         (rst_n),
+      .sram_rst_n    (sram_rst_n),
       .slot_open     (slot_open),
       .slot_bank     (slot_bank),
       .store_ready   (store_ready),
@@ -138,7 +141,7 @@ module count_store #(
       .head_address  (head_address),
       .head_hits     (head_hits),
       .head_pop      (head_pop),
-      .fetch_address (fetch_addr),
+      .fetch_address (fetch_addr[12*c+11:12*c]),
       .fetch_request (fetch_req[c]),
       .fetch_grant   (fetch_grant[c]),
       .fetch_valid   (fetch_valid[c]),

@@ -25,21 +25,24 @@ module pdc_slice #(
 );
 
   logic core_rst_n;
+  logic sram_rst_n;
   logic ring_reset_n;
 
   // reset synchronizers
   reset_sync u_core_reset (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_rst_n)
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .scan_mode    (scan_mode),
+    .reset_out_n  (core_rst_n),
+    .sram_reset_n (sram_rst_n)
   );
 
   reset_sync u_ring_reset (
-    .clk         (ring_clk),
-    .reset_in_n  (ring_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (ring_reset_n)
+    .clk          (ring_clk),
+    .reset_in_n   (ring_rst_n),
+    .scan_mode    (scan_mode),
+    .reset_out_n  (ring_reset_n),
+    .sram_reset_n ()
   );
 
   // count store
@@ -47,7 +50,7 @@ module pdc_slice #(
   logic [31:0]  factor;
   logic [111:0] period;
   logic [3:0]   period_write;
-  logic [11:0]  fetch_addr;
+  logic [47:0]  fetch_addr;
   logic [3:0]   fetch_req;
   logic [3:0]   fetch_grant;
   logic [3:0]   fetch_valid;
@@ -61,6 +64,7 @@ module pdc_slice #(
   ) u_store (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .sram_rst_n    (sram_rst_n),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .inc_valid     (inc_valid),
@@ -122,6 +126,7 @@ module pdc_slice #(
   compositor u_compositor (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .sram_rst_n      (sram_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .priority_order  (priority_order),
@@ -195,6 +200,7 @@ module pdc_slice #(
   ring_bridge u_ring_bridge (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .sram_rst_n   (sram_rst_n),
     .store_ready  (store_ready),
     .cross_req    (cross_req),
     .cross_addr   (cross_addr),

@@ -1,6 +1,7 @@
 module ring_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,
   input  logic        store_ready,
   input  logic        cross_req,
   input  logic [15:0] cross_addr,
@@ -27,6 +28,7 @@ module ring_bridge (
 
   state_t      state_q;
   logic        req_sync;
+  logic        req_seen_q;
   logic        core_ready_q;
   logic        ack_q;
   logic [15:0] command_addr_q;
@@ -44,20 +46,25 @@ module ring_bridge (
   );
 
   // one access per rising request, none before the store is ready
-  assign capture = (state_q == IDLE) & req_sync & core_ready_q;
+  assign capture = (state_q == IDLE) & req_seen_q & core_ready_q;
   assign access_start = state_q == START;
   assign finish = ((state_q == START) | (state_q == BUSY)) & access_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // reset at a clock edge from here to the palette pins, so that a core reset
+  // never lands inside a setup window, and the request passes one more flop
+  // because its synchronizer clears asynchronously
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       state_q <= WAIT_LOW;
+      req_seen_q <= 1'b0;
       core_ready_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
+      req_seen_q <= req_sync;
       core_ready_q <= store_ready;
       case (state_q)
         WAIT_LOW: begin
-          if (!req_sync)
+          if (!req_seen_q)
             state_q <= IDLE;
         end
         IDLE: begin
@@ -79,7 +86,7 @@ module ring_bridge (
           end
         end
         ACK: begin
-          if (!req_sync) begin
+          if (!req_seen_q) begin
             state_q <= IDLE;
             ack_q <= 1'b0;
           end
@@ -92,8 +99,8 @@ module ring_bridge (
   end
 
   // command from the ring domain, stable while the request is high
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       command_addr_q <= '0;
       command_write_q <= 1'b0;
       command_data_q <= '0;

@@ -31,6 +31,26 @@ module ring_node (
     .q     (ready_sync)
   );
 
+  // input is ignored after a reset until an idle cycle, so that no frame is
+  // entered half way, and the idle flag has no reset so that an idle last
+  // cycle of the reset counts and a header right after it is taken
+  logic idle_q;
+  logic aligned_q;
+  logic in_valid;
+
+  always_ff @(posedge ring_clk) begin
+    idle_q <= ~ring_in_valid;
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      aligned_q <= 1'b0;
+    else if (idle_q)
+      aligned_q <= 1'b1;
+  end
+
+  assign in_valid = ring_in_valid & (aligned_q | idle_q);
+
   // frame position, realigned on every idle cycle
   logic [2:0] position_q;
   logic       forward_q;
@@ -43,10 +63,10 @@ module ring_node (
   logic [7:0] forward_data;
   logic       busy;
 
-  assign header = ring_in_valid & (position_q == 3'd0);
+  assign header = in_valid & (position_q == 3'd0);
   assign header_hop = ring_in_data[3:0];
   assign header_forward = ring_in_data[7] | (header_hop != 4'd0);
-  assign forward_byte = ring_in_valid & ((position_q == 3'd0) ? header_forward : forward_q);
+  assign forward_byte = in_valid & ((position_q == 3'd0) ? header_forward : forward_q);
 
   // requests lose one hop, replies pass unchanged
   always_comb begin
@@ -60,7 +80,7 @@ module ring_node (
       position_q <= '0;
       forward_q <= 1'b0;
       consume_q <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!in_valid) begin
       position_q <= '0;
     end else begin
       if (position_q != 3'd7)
@@ -83,10 +103,10 @@ module ring_node (
       frame_bytes_q <= '0;
       frame_done_q <= 1'b0;
     end else begin
-      frame_done_q <= ring_in_valid & consume_q & (position_q == 3'd6);
+      frame_done_q <= in_valid & consume_q & (position_q == 3'd6);
       if (header & ~header_forward & ~busy)
         frame_write_q <= ring_in_data[6];
-      if (ring_in_valid & consume_q & (position_q != 3'd0) & (position_q != 3'd7))
+      if (in_valid & consume_q & (position_q != 3'd0) & (position_q != 3'd7))
         frame_bytes_q <= {frame_bytes_q[39:0], ring_in_data};
     end
   end
@@ -158,7 +178,7 @@ module ring_node (
   logic       ring_out_valid_q;
   logic [7:0] ring_out_data_q;
 
-  assign start_reply = reply_pending_q & ~reply_active_q & ~ring_in_valid & ~ring_out_valid_q;
+  assign start_reply = reply_pending_q & ~reply_active_q & ~in_valid & ~ring_out_valid_q;
   assign reply_index = reply_active_q ? reply_count_q : 3'd0;
   assign reply_last = reply_count_q == 3'd6;
 
