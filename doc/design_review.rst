@@ -3,9 +3,11 @@ pdc_slice design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan added cases C1
-to C5. Each case below was worked through step by step and is fixed in the
+to C5. The first synthesis showed one fault of the plan's sizing rule (P1).
+Each case below was worked through step by step and is fixed in the
 specification and the interface document. Bench runs are named by their
-``test`` option, and the protocol models by their ``make model`` targets.
+plusarg, flow runs by their name in the runs table, and the protocol models
+by their ``make model`` targets.
 
 .. list-table:: Review cases
    :header-rows: 1
@@ -27,7 +29,7 @@ specification and the interface document. Bench runs are named by their
        including the hit-add stage, and advances without a slot. The lanes
        form both the decayed and the plain count and select at the hit-add
        stage.
-     - ``test=sweep_race``, model ``bank_pipeline`` and
+     - ``+test=sweep_race``, model ``bank_pipeline`` and
        ``bank_pipeline-sweep_reads_in_flight``
    * - R2
      - At LANES = 4, one read every two cycles keeps to one bank parity, so
@@ -39,8 +41,8 @@ specification and the interface document. Bench runs are named by their
        cycles later), multiply and round in one stage at four lanes, sweep
        goals per LANES, and LANES = 8 as the plan because only eight lanes
        meet the ECO bound.
-     - ``test=sweep`` at the chosen LANES, and the synthesis record of the
-       cell counts at both values (``TBD-run``)
+     - ``+test=sweep`` at the chosen LANES, and run r01, the synthesis
+       record of the cell counts at both values
    * - R3
      - With every fourth read slot of a bank reserved, the ECO sweep ends at
        16,382 against 16,389. A reserved slot lost to a word in flight costs
@@ -50,8 +52,8 @@ specification and the interface document. Bench runs are named by their
      - The merge of R1, with which the sweep never waits on a word in flight. The
        reservation count starts with the epoch, and bank 1's reserved slot
        falls one cycle after bank 0's.
-     - ECO revision's run under continuous increments aimed at the sweep's
-       next word, printing the sweep length (``TBD-run``)
+     - the ECO revision's bench run under continuous increments aimed at the
+       sweep's next word, printing the sweep length (not built yet)
    * - R4
      - At one pixel a cycle every palette is read every cycle while frames
        run back to back, so a ring write waiting for a free palette cycle
@@ -63,7 +65,7 @@ specification and the interface document. Bench runs are named by their
        readout's data through stalls and ring read data has its own
        register. ``frame_cycles`` is measured without ring traffic, and the
        interface document states the least ring access spacing.
-     - ``test=palette_ring``
+     - ``+test=palette_ring``
    * - R5
      - One channel at opacity 255 with red 100 gives 100 x 65,025 before any
        division, and the output saturates at 255 instead of 100.
@@ -71,14 +73,14 @@ specification and the interface document. Bench runs are named by their
      - ``w_k = opacity_k * T_k / 255``, ``T_(k+1) = T_k - w_k`` and each
        component ``min(255, sum of color_k * w_k / 255)``, with the rounding
        of every division fixed by ``div255`` in the specification.
-     - ``test=compose``
+     - ``+test=compose``
    * - R6
      - A dither from 1 to 255 gives ``(255 + d) >> 8 = 1`` for every d, so a
        count of 1 at factor 255 never decays.
      - medium
      - The dither is the LFSR state minus one (0 to 254). The specification
        derives that such a count reaches 0 within 255 epochs.
-     - ``test=dither``
+     - ``+test=dither``
    * - R7
      - Flat synthesis merges a lane's saturation term into the carry of a
        complex gate and removes the four STATUS bits that read 0 together
@@ -88,18 +90,18 @@ specification and the interface document. Bench runs are named by their
      - The base keeps each lane's ``sat_any`` net and the slot arbiter's
        grant outputs. ECO 2 adds the flags, the clear decode and the read
        multiplexer inputs as new cells.
-     - check of the kept nets in the synthesized and placed netlists
-       (``TBD-run``), and the ECO run's move count and equivalence
-       (``TBD-run``)
+     - ``make check-kept-nets`` in CI, on the synthesized and placed
+       netlists, and the move count and equivalence of the ECO run (not
+       built yet)
    * - R8
      - ``rst_n`` falls 0.1 ns before a palette's clock edge while a ring
        write is at its pins. The enable and address registers clear inside
        the macro's setup window and the entry is corrupted. Palettes are not
        cleared after a reset.
      - medium
-     - SRAM enable registers take a synchronous reset and change only
-       at a clock edge (C2 completes the fix).
-     - ``test=reset_palette``
+     - SRAM enable registers take a second core reset, which is asserted
+       and released at a clock edge (C2 completes the fix).
+     - ``+test=reset_palette``
    * - R9
      - Configuration registers beside the ring node at the northeast corner
        lie about 6.35 mm from the southwest clock pin against a 4.8 mm
@@ -110,15 +112,19 @@ specification and the interface document. Bench runs are named by their
        crossing and the registers sit at the east end of the channel on the
        trunk, and the crossing's held signals run south under a max-delay
        bound.
-     - insertion delay and skew of the first clock tree at every corner
-       (``TBD-run``)
+     - ``make check-clock`` on the routed layout at every corner, and run
+       r03
    * - noted
-     - Hold into the SRAM address and data inputs at the fast corner is
-       about 0.3 ns short on some 78 pins a bank.
+     - Hold into the SRAM address and data inputs is short on the 78 input
+       pins of every bank and the 43 of every palette. The bank Liberty gives
+       A_DIN a hold time of 0.917 ns at the slow corner, so the shortfall is
+       not limited to the fast corner.
      - not counted
-     - Hold delay is budgeted at the pin edges, and the halos leave room for
-       it.
-     - hold check at the fast corner in ``signoff run
+     - Delay cells at every corner, about 1,300 on the trial run, placed
+       beside the pin registers in pin bands that the channel's sizing
+       allows for. Each SRAM clock tap arrives ahead of its capture flops,
+       which spares some of that delay.
+     - hold checks at the slow and fast corners in ``signoff run
        signoff/pdc_slice.toml``
    * - C1
      - The sender holds five credits when a core reset alone clears the
@@ -130,7 +136,7 @@ specification and the interface document. Bench runs are named by their
        are accepted only while it is high, the sender drops its credits
        whenever it sees it low, and the eight initial credits return as
        pulses once it rises.
-     - ``test=reset_core``, model ``credit_link`` and
+     - ``+test=reset_core``, model ``credit_link`` and
        ``credit_link-rise_before_drain``
    * - C2
      - ``rst_n`` falls in the cycle in which a ring write is at a palette's
@@ -139,9 +145,12 @@ specification and the interface document. Bench runs are named by their
        with mixed data. The fix of R8 covered only the enables.
      - medium
      - Every SRAM input pin is driven by a register without an asynchronous
-       reset. The enable registers have a synchronous reset, and the
-       address and data registers have none.
-     - ``test=reset_palette``
+       reset. A second core reset, asserted and released at a clock edge,
+       resets the enable registers and every register from the ring
+       bridge's command registers to the palette pins. The address and data
+       registers have no reset, and the bridge samples the synchronized
+       request through one more flop before it uses it.
+     - ``+test=reset_palette``
    * - C3
      - ``ring_rst_n`` is asserted while req is high and the core is writing
        a palette entry. The held address and data reset to 0 in mid-access,
@@ -150,7 +159,7 @@ specification and the interface document. Bench runs are named by their
      - The payload registers have no reset, and ``ring_rst_n`` lasts at
        least 4 ``ring_clk`` cycles, long enough for the core to finish the
        access and drop ack before the ring side can start another.
-     - ``test=reset_ring``
+     - ``+test=reset_ring``
    * - C4
      - The plan defined no hop handling for replies. A reply leaves the
        consuming slice with hop count 0, so the next slice takes it as a
@@ -159,7 +168,7 @@ specification and the interface document. Bench runs are named by their
      - high
      - A frame with the reply bit set is forwarded unchanged, whatever its
        hop count.
-     - ``test=ring``
+     - ``+test=ring``
    * - C5
      - The ring keeps running during a core reset. A PERIOD write consumed
        during the reset or the bank clear is answered, but the core never
@@ -169,4 +178,14 @@ specification and the interface document. Bench runs are named by their
      - A synchronized ``core_ready`` status. A consumed request is refused,
        with no access, while it is low or while a crossing is still pending,
        and the controller retries.
-     - ``test=reset_core``, ``test=ring``
+     - ``+test=reset_core``, ``+test=ring``
+   * - P1
+     - The plan takes the ``LANES`` value whose cell count is nearer 32,000.
+       The first synthesis counted 38,155 cells at 8 lanes and 31,326 at 4,
+       so the rule takes 4 lanes. At 4 lanes a quarter reservation gives an
+       ECO sweep of about 32,768 cycles, against the requirements' bound of a
+       full decay sweep within 16,384 cycles plus the loop latency.
+     - high
+     - The requirements rule. ``LANES`` = 8 stands, and 38,155 cells are well
+       inside the ceiling of 64,000 cells in the sign-off limits.
+     - run r01, the synthesis record of both counts in the runs table

@@ -214,16 +214,20 @@ A pixel is transferred at a rising edge of ``clk`` at which ``tile_valid`` and
 is low, ``tile_valid``, ``tile_data``, ``tile_last`` and ``tile_frame`` hold
 their values. ``tile_ready`` may be held low for any time.
 
-Frames follow each other without a gap once the bank clear is done, each of
-32,768 pixels. Pixel n of a frame (0 to 32,767) belongs to word
-``a = n >> 3`` and is pixel ``p = n & 7`` of that word. It shows row
-``8 * a[11:7] + p`` and column ``a[6:0]`` of the slice. ``tile_last`` is high
-for pixels with ``n % 64 = 63`` and ``tile_frame`` for pixel 0. Each pixel
-shows the four channels' counts of that word and pixel, composited as in the
-specification's section Readout and compositing.
+After a core reset, the first frame starts once the bank clear is done and
+readout holds six words of every channel. Frames then follow each other
+without a gap, each of 32,768 pixels. Pixel n of a frame (0 to 32,767)
+belongs to word ``a = n >> 3`` and is pixel ``p = n & 7`` of that word. It
+shows row ``8 * a[11:7] + p`` and column ``a[6:0]`` of the slice.
+``tile_last`` is high for pixels with ``n % 64 = 63`` and ``tile_frame`` for
+pixel 0. Each pixel shows the four channels' counts of that word and pixel,
+composited as in the specification's section Readout and compositing.
 
 A frame shows the counts as readout read them. A word is read once per frame,
-so the eight pixels of a word come from one read of each channel.
+so the eight pixels of a word come from one read of each channel. Each
+channel reads ahead of the stream on its own, up to the six words that
+readout holds, so the four counts of a pixel can come from reads in
+different cycles.
 
 Ring
 ----
@@ -232,7 +236,10 @@ The ring carries frames of exactly 7 bytes on consecutive ``ring_clk`` cycles
 with ``ring_in_valid`` high. Frames are separated by at least one cycle with
 ``ring_in_valid`` low, and the node starts a new frame after every such cycle.
 A frame cut short by a low cycle is not acted on by any node. After its reset,
-the node takes the next byte with ``ring_in_valid`` high as a header.
+the node ignores ``ring_in`` until a cycle with ``ring_in_valid`` low, the
+last cycle of the reset included, and takes the next byte with
+``ring_in_valid`` high as a header. Bytes before it are neither forwarded nor
+acted on.
 
 .. list-table:: Frame bytes
    :header-rows: 1
@@ -428,7 +435,9 @@ In each case the dither of ``decay`` is the one of the entry that carries
 the decay flag, taken when that entry passes the round stage. A sweep step and
 an increment cannot meet at k = -1 the other way round, because the
 increment has the higher priority. Neither can two increments of one channel,
-because only the queue head is arbitrated.
+because only the queue head is arbitrated. Seen at the ports, whether a pixel
+shows a word's count before or after a concurrent increment or sweep step is
+order free, because readout reads ahead of the stream (see Tile stream).
 
 Epochs and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +511,7 @@ to the next.
      - its last byte arrives, the payload is loaded
    * - P2 request
      - req rises (the next ``ring_clk`` cycle)
-     - the core side sees req high (2 to 3 ``clk`` cycles)
+     - the core side sees req high (3 to 4 ``clk`` cycles)
    * - P3 access
      - the core side starts the access
      - ack rises (at most 4 ``clk`` cycles)
@@ -530,8 +539,9 @@ to the next.
      - refused
    * - P3
      - A register write is lost to the reset. A palette write is done whole
-       if it was at the pins when the reset fell, and otherwise done whole or
-       not at all (order free).
+       with the held address and data if it was at the pins when the reset
+       fell, and otherwise done whole or not at all (order free). It may also
+       be repeated after the reset, to the same entry with the same data.
      - refused
    * - P4
      - done, a register written is then reset
@@ -592,6 +602,10 @@ register write survives.
    * - ``tile_ready`` after the core reset
      - ``tile_valid`` stays low until the first pixel of a frame, with
        ``tile_frame`` high, after the bank clear
+   * - flit accepted in the first cycles after ``inc_active`` rises
+     - the words that readout holds before the first frame are fetched before
+       the first flit's write can land, so the first frame may show them
+       without the flit's hits (order free)
    * - request consumed after the core reset and before the synchronized
        ``core_ready`` is high
      - refused, no access
@@ -599,8 +613,8 @@ register write survives.
      - performed
    * - frame whose header arrives in the first ``ring_clk`` cycle after the
        ring node leaves reset (the cycle that ends at the third rising edge
-       after ``ring_rst_n`` rises)
+       after ``ring_rst_n`` rises), with ``ring_in_valid`` low in the last
+       cycle of the reset
      - handled normally
    * - frame whose header arrived while the ring node was in reset
-     - not acted on, its remaining bytes may be forwarded with the first of
-       them changed, and no node acts on them
+     - not acted on, and none of its bytes is forwarded

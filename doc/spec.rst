@@ -12,7 +12,7 @@ register ring.
 
 The block is built in IHP SG13G2 for a core clock of 87.5 MHz (the 1.4 GS/s
 acquisition clock divided by 16) and a ring clock of 20 MHz. It is implemented
-flat, as one level named ``pdc_slice`` with about 32,000 cells and 12 SRAMs.
+flat, as one level named ``pdc_slice`` with 12 SRAMs.
 Because no partition is hardened, no flat-timing script across a hierarchy is
 needed. Ports, registers and the outcome of colliding requests are specified in
 the interface document (pdc_slice interface). The requirements are the
@@ -40,7 +40,7 @@ each access into the core domain.
      - instances
      - domain
      - place
-     - cells (estimate)
+     - cells (plan estimate)
    * - ``inc_port``: input registers, flit slots, credit counter, ``inc_active``
      - 1
      - core
@@ -68,7 +68,8 @@ each access into the core domain.
      - core
      - at each bank's pin edge
      - 1,600
-   * - ``readout``: word addresses, per-channel double buffer, pixel serializer
+   * - ``readout``: per-channel word address and six-word buffer, pixel
+       serializer
      - 1
      - core
      - east end of the channel
@@ -95,9 +96,10 @@ each access into the core domain.
      - east end of the channel, on the clock trunk
      - 900
 
-The design holds about 5,500 flops. SRAMs, clock gates and synchronizers sit
-behind the wrappers ``bank_sram``, ``palette_sram``, ``clock_gate`` (around
-sg13g2_slgcp_1) and ``sync_2ff``, and both resets pass through ``reset_sync``.
+The cell counts of the first synthesis are given in the section Choice of
+LANES. SRAMs, clock gates and synchronizers sit behind the wrappers
+``bank_sram``, ``palette_sram``, ``clock_gate`` (around sg13g2_slgcp_1) and
+``sync_2ff``, and both resets pass through ``reset_sync``.
 
 Memory organisation
 -------------------
@@ -137,11 +139,27 @@ explicit AND (``A_MEN = men & ~scan_mode``).
 
 Every SRAM input pin (MEN, WEN, REN, ADDR, DIN) is driven directly by a
 register without an asynchronous reset, and each DOUT pin goes straight into
-a capture flop with no logic between. The enable registers have a synchronous
-reset. The address and data registers have no reset. In a read, the address
-is registered at the pins in cycle t, the macro is clocked by the edge that
-ends t, and DOUT is captured by the edge that ends t+1, so the data is in the
-capture flops in cycle t+2.
+a capture flop with no logic between. A second core reset (``sram_rst_n``) is
+asserted and released at a clock edge, two cycles after the synchronized core
+reset, and is held released in scan mode. It resets synchronously the enable
+registers of every SRAM and every register from the ring bridge's command
+registers to the palette pins. These registers have no asynchronous reset.
+The address and data registers of the SRAM pins have no reset at all. A core
+reset that falls within a cycle therefore leaves the pins steady until the
+next edge, an access already at the pins completes whole, and no register on
+the palette write path changes inside its setup window.
+
+The request from the ring domain reaches the bridge through a synchronizer
+that the core reset clears asynchronously, so the bridge samples the
+synchronized request through one more flop (``req_seen_q``) before anything
+uses it. A palette write whose request was seen either starts whole with the
+held address and data or does not start. The only other possible effect is a
+repeat of the same held write after the core reset, to the same entry with the
+same data.
+
+In a read, the address is registered at the pins in cycle t, the macro is
+clocked by the edge that ends t, and DOUT is captured by the edge that ends
+t+1, so the data is in the capture flops in cycle t+2.
 
 Bank schedule
 -------------
@@ -207,12 +225,14 @@ into the same entry, either in the same cycle or in the next one, which the
 RTL may choose. Both give the decay followed by the hits. Readout reads do
 not write, hold no entry and are not merged. A readout read issued before an
 entry's write returns the count before the update, a later one the updated
-count.
+count, and which of the two a concurrent read gets is order free.
 
 After the core reset, the bank clear writes zero to every row of both banks of
-each channel for 2,048 cycles, each bank writing in each cycle. ``store_ready``
-rises when the clear is done. ``inc_active`` rises and readout starts in the
-following cycle, and the timers count only once ``store_ready`` is high.
+each channel for 2,048 cycles, each bank writing in each cycle. The bank clear
+starts when the second reset is released, two cycles after the core reset's
+release. ``store_ready`` rises when the clear is done. ``inc_active`` rises
+and readout starts in the following cycle, and the timers count only once
+``store_ready`` is high.
 
 With LANES = 4, a word occupies the lanes for two cycles (pixels 0 to 3, then
 4 to 7). Bank b reads in cycles 4k+2b and writes five cycles later. Multiply
@@ -297,18 +317,26 @@ but the slice does not hang.
 Readout and compositing
 -----------------------
 
-Frames follow each other without a gap once ``store_ready`` is high. A tile is
+Frames follow each other without a gap once readout has started. A tile is
 eight columns of one row group. Tiles leave in raster order over the slice,
 tile column 0 to 15 inner and row group 0 to 31 outer, 512 tiles a frame.
 Inside a tile, pixels leave column by column and top to bottom within a
-column. A frame therefore reads the words in address order 0 to 4,095 and each word
-gives its pixels 0 to 7 in turn. A frame has 32,768 pixels.
+column. A frame therefore reads the words in address order 0 to 4,095 and
+each word gives its pixels 0 to 7 in turn. A frame has 32,768 pixels.
 
-Readout keeps, for each channel, a two-entry buffer of words. The word address
-is common to the four channels, but each channel's read is granted by its own
-arbiter. The serializer sends one pixel (four counts) a cycle to the compositor
-when all four channels hold the current word and the compositor is not
-stalled. Because readout ranks below increments, a long increment burst can delay
+Readout keeps a six-word buffer and a word address of its own for each
+channel. Each channel fetches ahead in address order while its buffer has
+room, and its reads are granted by its own bank scheduler. A fetch grant is
+registered before the channel's address advances. The serializer sends one
+pixel (four counts) a cycle to the compositor when all four channels hold the
+current word and the compositor is not stalled. After a core reset, the first
+pixel leaves once every buffer is full.
+
+Readout ranks below increments. Two full queues of increments (8 entries
+each) on one bank can hold a channel's read slots for 32 cycles. The five
+words behind the head of a full buffer give 40 cycles of pixels, which covers
+those 32 cycles and the 4 cycles from a grant to its data in the buffer, so
+six words a channel are enough. A longer increment burst can still delay
 readout.
 
 The compositor reads each channel's palette at the address given by the
@@ -359,10 +387,12 @@ A consumed request crosses into the core domain by a four-phase request and
 acknowledge, each through a ``sync_2ff`` synchronizer. The ring side holds the
 address, the write flag and the write data in registers without reset. It
 loads them only when it starts an access, which requires req low and the
-synchronized ack low, and raises req in the next cycle. The core side performs
-the access once per rising req, returns read data in a register and raises
-ack. The ring side latches the read data when it sees ack high, drops req and
-sends the reply, and starts a new access only after it has seen ack fall.
+synchronized ack low, and raises req in the next cycle. The core side takes
+req through its synchronizer and the bridge's extra flop (see Memory
+organisation), performs the access once per rising req, returns read data in
+a register and raises ack. The ring side latches the read data when it sees
+ack high, drops req and sends the reply, and starts a new access only after
+it has seen ack fall.
 
 The core domain's ``core_ready`` (``store_ready``, low during the core reset
 and the bank clear) is synchronized into the ring domain. A consumed request
@@ -381,23 +411,20 @@ Resets
 asserted asynchronously and released through a two-flop ``reset_sync``, so a
 domain leaves reset at the second rising edge of its clock after its reset
 input rises. Ordinary flops have an asynchronous active-low reset. The
-exceptions are the SRAM pin registers, the ring payload registers and the
-registers of the palette access path named below.
+exceptions are the SRAM enable registers and the palette access path from the
+ring bridge's command registers on, which take the second core reset
+described in Memory organisation, and the SRAM address and data registers,
+the ring payload registers and the ring node's idle flag (``idle_q``), which
+have no reset.
 
 A core reset that falls within a cycle must not corrupt a palette entry,
-because the palettes are not cleared. The palette pin registers have no
-asynchronous reset. The pins stay steady until the next edge, and an access
-already at the pins completes whole. The enable registers have a synchronous
-reset and change only at a clock edge. An enable register whose input
+because the palettes are not cleared. The second core reset keeps every
+register of the ring's palette write path steady through the cycle in which
+``rst_n`` falls. Readout's pixel reads still reach the palette enable
+registers from flops with the ordinary reset. An enable register whose input
 changes inside its setup window can be late to settle, but it settles within
-the cycle and presents a clean 0 or 1 to the macro. The other inputs of the
-palette pin registers in a ring access (the access request and channel select
-that steer the address multiplexer, the entry address and the write data) must
-come from registers without an asynchronous reset, because they must not
-change within the cycle in which ``rst_n`` falls. An access being loaded into the pin
-registers at the first edge after the fall then either completes whole with
-the ring's address and data or does not take place, and no later access
-starts. The bank pins need no such care because the banks are cleared after
+the cycle and presents a clean 0 or 1 to the macro, and a pixel read never
+writes. The bank pins need no such care because the banks are cleared after
 every core reset.
 
 .. list-table:: Effect of a reset of one domain alone
@@ -419,7 +446,8 @@ every core reset.
      - ``inc_active`` low until the cycle after the clear, credits restart
      - unchanged
    * - tile stream
-     - ``tile_valid`` low, a new frame starts after the clear
+     - ``tile_valid`` low, a new frame starts after the clear, once readout's
+       buffers are full
      - unchanged
    * - ring node and ring side of the crossing
      - keep running and forwarding, consumed requests refused until
@@ -444,12 +472,12 @@ The minimum length of ``rst_n`` is 4 ``clk`` cycles with ``clk`` running.
 
    * - item
      - needs
-   * - flops with an asynchronous reset, including ``inc_active`` and the
-       crossing's ack
+   * - flops with an asynchronous reset, including ``inc_active``
      - the assertion only
-   * - registers with a synchronous reset (SRAM enables)
-     - one rising edge, and one more when the first falls inside their setup
-       window
+   * - registers on the second core reset (SRAM enables, the ring bridge
+       with the crossing's ack, the palette access path)
+     - two rising edges with the synchronized reset low, because the first
+       can fall inside the setup window of the second reset's first flop
    * - clock gates
      - one low phase of ``clk`` for the latch to take its cleared enable
    * - ring side of a crossing
@@ -458,21 +486,22 @@ The minimum length of ``rst_n`` is 4 ``clk`` cycles with ``clk`` running.
    * - sender of the increment link
      - ``inc_active`` low long enough to be seen, given by the same clear
 
-The largest need inside the pulse is therefore two rising edges. A pulse of
-4 cycles contains at least 3 rising edges wherever it starts, which leaves one
-edge of margin, and the synchronizer holds the core in reset for two more
-edges after release.
+The synchronized reset stays low from the fall of ``rst_n`` until the second
+rising edge after its release, so the second reset's first flop samples it
+low at the two rising edges that follow the release, whatever the pulse. A
+pulse of 4 cycles contains at least 3 rising edges wherever it starts, which
+covers the other needs with margin.
 
 The minimum length of ``ring_rst_n`` is 4 ``ring_clk`` cycles (200 ns) with
 ``ring_clk`` running. The ring side's ack synchronizer resets to 0, and it
 shows ack low after its reset whatever the core's ack is. The core's ack must
 therefore be low before the ring domain leaves reset. The core sees req fall
-within 3 ``clk`` cycles, finishes an access it has started within 4 cycles
+within 4 ``clk`` cycles, finishes an access it has started within 4 cycles
 (a palette read: port cycle, macro access, capture into the read data
 register), and drops ack one cycle after seeing req low, so ack is low within
-8 ``clk`` cycles (91.4 ns) of the ring reset's assertion. 4 ``ring_clk`` cycles
-cover that twice over, and the ring domain's synchronizer adds two more
-cycles before the ring side can load new payload.
+9 ``clk`` cycles (102.9 ns) of the ring reset's assertion. 4 ``ring_clk``
+cycles cover that with 97 ns to spare, and the ring domain's synchronizer
+adds two more cycles before the ring side can load new payload.
 
 When both resets are asserted together, both domains clear as above, the
 payload registers keep their last values, no reply is sent and, after release,
@@ -519,20 +548,26 @@ are stitched by location after the first global placement. There are eight
 core chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one ring
 chain on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``). No chain mixes
 clocks, and no chain ends on the first stage of a synchronizer, whose output
-may be metastable in functional mode. The core chains are balanced, at about
-680 flops each (estimate). ``scan_out`` is tied to 0 in the RTL and connected
-by the stitching.
+may be metastable in functional mode. The core chains are balanced. On the
+trial run of the section Floorplan and clocking they held 940 or 941 flops
+each, and the ring chain 159. ``scan_out`` is tied to 0 in the RTL and
+connected by the stitching.
 
 ``scan_en`` is the shift enable and also the test enable of the clock gates.
 ``scan_mode`` is static during test. It holds both reset synchronizers'
-outputs released, so the resets do not act during shift, and forces the SRAM
-enables off to keep the macros from being accessed with random pin values.
+outputs released, the second core reset included, so the resets do not act
+during shift, and forces the SRAM enables off to keep the macros from being
+accessed with random pin values.
 
 Floorplan and clocking
 ----------------------
 
-The outline follows from the cell and macro areas at a starting utilization of
-46% and an aspect ratio of 1.5 wide.
+The outline follows from the synthesized cell area and the macro area at a
+starting utilization of 46% and an aspect ratio of 1.5 wide. The figures of
+this section come from the trial run of the flow on the RTL as committed
+before the second core reset, the six-word readout buffers and the ring
+realignment were added. The outline is frozen as a die-area goal at RTL
+freeze, from the final synthesized area.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -543,31 +578,37 @@ The outline follows from the cell and macro areas at a starting utilization of
    * - macro area
      - 8 x 784.48 x 626.70 + 4 x 416.64 x 118.78 um2
      - 4,131,023 um2
-   * - cell area (estimate)
-     - 5,500 scan flops at 63.5 um2 and 26,500 other cells at about 10 um2
-     - 0.614 mm2
-   * - outline area (estimate)
-     - (cell area + macro area) / 0.46
-     - 10.32 mm2
-   * - outline (estimate)
-     - width = sqrt(1.5 x area), height = width / 1.5
-     - 3,934 x 2,622 um
+   * - standard-cell area
+     - first synthesis at ``LANES`` = 8 (see Choice of LANES)
+     - 668,751 um2
+   * - core
+     - (cell area + macro area) / 0.46, width sqrt(1.5 x area) rounded up to
+       the 0.48 um site, height width / 1.5 rounded up to the 3.78 um row
+     - 3,956.64 x 2,638.44 um, aspect 1.4996, utilization 46.0%
+   * - die
+     - core with a margin of 20.16 um west and east and 22.68 um south and
+       north
+     - 3,996.96 x 2,683.80 um, core from (20.16, 22.68) to
+       (3,976.80, 2,661.12)
+   * - bank column pitch
+     - 784.48 um bank and a 20.16 um gap, rounded up to the site
+     - 804.96 um
    * - bank strip
-     - 4 x 784.48 um plus three 20 um gaps
-     - 3,198 um long
+     - 3 x 804.96 + 784.48 um, after a west margin of 100.8 um
+     - 3,199.36 um, x 120.96 to 3,320.32
    * - lane channel
-     - 24,000 channel cells (0.46 mm2) at 55% density along 3,198 um, plus a
-       20 um halo at each pin edge
-     - about 300 um high
+     - the count store's share of the cell area, the growth of its flops to
+       scan flops and a pin band for each bank (two delay cells on each of
+       its 78 input pins, a tie cell on each of its 208 tied pins), at 50%
+       density along the strip, plus the keep-out at each pin edge, rounded
+       up to rows
+     - 359.88 um, y 649.38 to 1,009.26
    * - bank block
-     - 20 + 626.70 + 300 + 626.70 + 10 um
-     - 1,583 um high
-   * - west and east ends
-     - 3,934 - 3,198 um, about 100 um west and 636 um east
-     - 736 um together
-
-The cell area is an estimate and is replaced by the synthesized figure at the
-first synthesis. The outline is then frozen as a die-area goal at RTL freeze.
+     - 626.70 + 359.88 + 626.70 um from the core's south edge
+     - 1,613.28 um, y 22.68 to 1,635.96
+   * - east end
+     - palettes against the core's east edge
+     - 239.84 um between the strips and the palettes
 
 The banks form two strips of four. Channel c owns column c, counted from the
 west. The SRAM pins lie on the macro's bottom edge in R0. Bank 0 is in the
@@ -578,14 +619,57 @@ of the bits they serve, lane p under bits ``[8p+7:8p]`` of both banks, and the
 64-bit buses run vertically and stay short. The bank block is placed in the
 south part of the outline so that the clock trunk to the channel is short, and
 the area north of it is left to routing and the ring node. Macros are placed
-only in R0 or MX, on the manufacturing grid. The pin-edge halo of 20 um holds
-five rows for the 78 pin registers of a bank and their hold-delay cells, and
-the other macro edges have a 10 um halo.
+only in R0 or MX, on the manufacturing grid.
+
+.. list-table:: Macro placement on the trial run (lower left corner, um)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x
+     - y
+   * - bank 0 of channel c
+     - R0
+     - 120.96, 925.92, 1,730.88, 2,535.84 for c = 0 to 3
+     - 1,009.26
+   * - bank 1 of channel c
+     - MX
+     - as bank 0
+     - 22.68
+   * - palette of channel 0
+     - R0
+     - 3,560.16
+     - 1,009.26
+   * - palette of channel 1
+     - R0
+     - 3,560.16
+     - 1,168.02
+   * - palette of channel 2
+     - MX
+     - 3,560.16
+     - 529.20
+   * - palette of channel 3
+     - MX
+     - 3,560.16
+     - 370.44
+
+Keep-outs are 10.08 um at the macro sides and 5.04 um at the pin edges, and
+the gaps between bank columns hold no cells. A bank's pin registers, capture
+flops, hold-delay cells and tie cells are placed in the channel in front of
+its pins, in the pin band that the channel's height allows for. The west
+margin holds the increment port beside its pins and the clock trunk's run
+north from the corner.
 
 The increment port is at the west end of the channel. Readout, the
-compositor, the four palettes (stacked at the east end, level with the
-channel), the tile writer and the ring bridge are at the east end. The ring
-node sits at the north edge near the northeast corner.
+compositor, the palettes, the tile writer and the ring bridge are at the east
+end. The palettes are stacked against the east edge, those of channels 0 and
+1 above the channel's level and those of channels 2 and 3 below it. The inner
+two face the channel with their pins, and the outer two face away from it
+(channel 1 in MX, channel 3 in R0), into the open area above and below. An
+outer palette that faced the back of an inner one left a 38 um gap for both
+its pin wiring and its logic, and global routing overflowed there (run r03).
+The ring node sits at the north edge near the northeast
+corner.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -593,7 +677,7 @@ node sits at the north edge near the northeast corner.
    * - edge
      - pins
      - count
-   * - southwest corner (west end of the south edge)
+   * - southwest corner (west edge, 30 um above the core's south edge)
      - ``clk``, ``rst_n``
      - 2
    * - west, at the channel's height
@@ -603,24 +687,54 @@ node sits at the north edge near the northeast corner.
      - ``tile_valid``, ``tile_data[23:0]``, ``tile_last``, ``tile_frame``,
        ``tile_ready``
      - 28
-   * - north, east part
+   * - north, over the palettes
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
        ``ring_out_valid``, ``ring_out_data[7:0]``
      - 20
-   * - south
+   * - south, east of the bank strips
      - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 20
 
-At a 2 um pitch the 131 west pins take 262 um, which fits the channel's
-height, and the increment bus enters the channel without turning.
+At three routing tracks (1.26 um) a pin, the 131 west pins need about 168 um,
+which fits the channel's height, and the increment bus enters the channel
+without turning.
 
-The core clock enters at the southwest corner. An explicit trunk runs north
-from the pin to the west end of the central channel (about 800 um) and then
-east along the channel (about 3,900 um), with taps for each channel's lanes
-and banks and for the east-end units. The longest trunk path is therefore
-about 4.7 mm. Insertion delay is at most 3.0 ns, to match the neighbors on the
-chip's clock spine, and skew is within 0.7 ns at the slow corner, SRAM clock
-pins included.
+The core clock enters at the southwest corner. A trunk of buffers runs from
+the pin north along the west margin to the middle of the central channel and
+then east along the channel, with one node under each channel's bank clock
+pins and one at the east end, between the strips and the palettes. From the
+pin to the east-end node the trunk is about 4.15 mm long. Fifteen taps hang
+from the nodes:
+
+* for each channel, one for its lanes west of its bank clock pins, one for
+  those east of them, and one for its two banks
+* at the east end, one for the units beside the channel, one for the units
+  north of it, and one for the palettes.
+
+Leaf trees with a fanout of at most 8 are built below the lane and east-end
+taps, clock-gate outputs first. The bank and palette taps drive the macro
+clock pins directly. ``ring_clk`` has its own tree. Taps nearer the root are
+held back by buffers until they match the latest lane tap, and each SRAM tap
+arrives 0.3 ns ahead of its earliest capture flop. Insertion delay is at most
+3.0 ns, to match the neighbors on the chip's clock spine, and skew is within
+0.7 ns at the slow corner, SRAM clock pins included.
+
+.. list-table:: Clock tree on the trial route (the router's timer)
+   :header-rows: 1
+
+   * - corner
+     - insertion delay
+     - skew
+   * - slow
+     - 2.57 ns
+     - 0.57 ns
+   * - fast
+     - 1.11 ns
+     - 0.25 ns
+
+Both figures are within the limits at the slow corner. They are the router's
+own timing on the trial route, and the project's clock check measures every
+corner and mode on the routed layout.
 
 .. list-table:: Budgets at the SRAMs
    :header-rows: 1
@@ -635,36 +749,69 @@ pins included.
    * - bank read with the worst skew against it
      - 1.79 - 0.7 ns
      - 1.09 ns
-   * - hold at SRAM inputs, fast corner
-     - up to 0.34 ns hold at the address and data pins plus 0.05 ns
-       uncertainty, against about 0.15 ns clock-to-output (estimate)
-     - about 0.25 ns short
+   * - hold at the SRAM inputs
+     - a hold time of 0.917 ns at A_DIN in the bank's slow Liberty, plus
+       0.05 ns uncertainty, against a pin register's clock-to-output and the
+       SRAM clock's lead
+     - short at every corner, about 1,300 delay cells on the trial run
 
-A bank's clock pin must therefore not arrive later than its capture flops.
-The hold shortfall applies to the 78 input pins of each bank (624) and the 43
-of each palette (172), which get hold-delay cells in the pin-edge halos.
+A bank's clock pin must therefore not arrive later than its capture flops,
+which the SRAM clock's lead ensures. Hold delay is needed on the 78 input
+pins of each bank and the 43 of each palette, and the delay cells sit in the
+pin bands beside the pin registers.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails along the cell rows, Metal5 and TopMetal1 straps,
-and a Metal5 macro grid across the SRAMs' Metal4 supply pins, at a pitch that
-leaves Metal5 tracks for the signals that cross the strips. Signals use
-Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the chip.
-The block's supply pins are its TopMetal1 straps. Static IR drop is judged with
-feeds where the chip's TopMetal2 straps cross them, at the pitch given in the
-integration notes, and must stay within 3% per rail. The design is flat, so
-the whole 3% belongs to this one level and is not divided between levels.
+The grid has Metal1 rails along the cell rows, joined directly to TopMetal1
+straps, which are the block's supply pins. Metal5 straps at a pitch of 50.4 um
+run across the SRAMs, join the macros' Metal4 supply pins to TopMetal1, and
+leave most Metal5 tracks over the strips to the signals that cross them.
+Nothing is drawn on TopMetal2, which belongs to the chip. Static IR drop is
+judged with feeds where the chip's TopMetal2 straps cross the TopMetal1
+straps, at the pitch given in the integration notes, and must stay within 3%
+per rail. The design is flat, so the whole 3% belongs to this one level and is
+not divided between levels.
 
-Sizing rule for LANES
----------------------
+Routing
+-------
 
-``LANES`` is 8 or 4 and defaults to 8. The first synthesis counts cells at both
-values and sets ``LANES`` to the one whose count is nearer 32,000. Only
-``LANES`` = 8 can meet the ECO revision's sweep bound, because at 4 lanes a
-word takes two cycles and a quarter reservation stretches the sweep to 32,768
-cycles. ``LANES`` = 4 is therefore taken only if the count at 8 is far larger
-than at 4, relative to 32,000.
+Signals are routed on Metal1 to Metal5. Global routing lowers the track
+capacity by 0.1 on Metal1, 0.15 on Metal2, 0.1 on Metal3 and 0.05 on Metal4
+and Metal5. The router's usual, larger adjustments overflowed at the
+compositor west of the palettes and in the gap between the palettes of
+channels 0 and 1.
+
+Choice of LANES
+---------------
+
+``LANES`` is 8 or 4 and defaults to 8. At 4 lanes a word takes two cycles,
+and a quarter reservation stretches the ECO revision's sweep to about 32,768
+cycles, against the requirements' bound of 16,384 cycles plus the loop
+latency. The first synthesis (run r01) counted cells at both values, on the
+RTL as committed before the second core reset and the six-word readout
+buffers were added.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - registers
+     - standard-cell area
+   * - 8
+     - 38,155
+     - 7,681
+     - 668,751 um2
+   * - 4
+     - 31,326
+     - 6,786
+     - 568,919 um2
+
+The plan's rule, the count nearer 32,000, would take ``LANES`` = 4. The
+requirements take precedence over that rule, because four lanes cannot meet
+the ECO bound, and 38,155 cells are well inside the ceiling of 64,000 cells in
+the sign-off limits. ``LANES`` = 8 therefore stands.
 
 Throughput
 ----------
@@ -849,35 +996,38 @@ control output is unknown after reset, complete the project's own checks.
 
    * - run
      - covers
-   * - ``test=workload``
+   * - ``+test=workload``
      - sustained random workload, ``FIGURE frame_cycles``, activity for power
-   * - ``test=sweep``
+   * - ``+test=sweep``
      - sweep with the banks otherwise idle, ``FIGURE sweep_cycles``
-   * - ``test=sweep_race``
+   * - ``+test=sweep_race``
      - increments aimed at the sweep's next word at every offset
-   * - ``test=palette_ring``
+   * - ``+test=palette_ring``
      - ring palette reads and writes during frames and ``tile_ready`` stalls
-   * - ``test=compose``
+   * - ``+test=compose``
      - compositing with exact colors in several priority orders
-   * - ``test=dither``
+   * - ``+test=dither``
      - counts of 1 at factor 255 decaying to 0
-   * - ``test=reset_palette``
+   * - ``+test=reset_palette``
      - core reset in each cycle of a ring palette write, then every entry
        read back
-   * - ``test=reset_core``
+   * - ``+test=reset_core``
      - core reset at minimum length in mid-traffic, flits and ring requests
        in the first cycles after it
-   * - ``test=reset_ring``
+   * - ``+test=reset_ring``
      - ring reset and both resets in each cycle of a ring access, a request
        in the first cycle after
-   * - ``test=limits``
+   * - ``+test=limits``
      - register map, saturation, credit exhaustion, dropped expiries, long
        stalls
-   * - ``test=ring``
+   * - ``+test=ring``
      - forwarding, replies of other slices, refusal during a core reset
 
 Sign-off is ``make signoff``, which rebuilds the design from a clean checkout
 and runs ``signoff run signoff/pdc_slice.toml`` for the base and
 ``signoff run signoff/pdc_slice_eco.toml`` for the ECO revision. The protocol
-models were run as shown above. The figures marked as estimates in this
-document have not yet been replaced by synthesized or measured ones.
+models were run as shown above. The cell counts of the units table and the
+figures marked as estimates are not measured. The figures of the sections
+Floorplan and clocking and Choice of LANES were measured on the RTL before
+the second core reset, the six-word readout buffers and the ring realignment
+were added.

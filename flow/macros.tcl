@@ -48,8 +48,9 @@ if {$north_y + $bank_height > $core_ury - $north_room} {
   stage_fail "the bank strips and channel leave under $north_room um for the ring at the north edge"
 }
 
-# palettes at the east end, beside the channel: channels 0 and 1 north, 2 and 3 south,
-# the pin edges facing the channel or the gap in front of them
+# palettes at the east end, beside the channel: channels 0 and 1 north, 2 and 3 south. The inner
+# two face the channel; the outer two face away from it, because an outer pin edge facing the
+# inner palette's back left a 38 um gap for both the pins' wires and their logic, which overflowed.
 set palette_width [microns [[$db findMaster $palette_master] getWidth]]
 set palette_height [microns [[$db findMaster $palette_master] getHeight]]
 set palette_x [snap_down [expr {$core_urx - $palette_width}] $core_llx $site_width]
@@ -61,6 +62,6 @@ set outer_north [snap_up [expr {$inner_north + $palette_height + $palette_gap}] 
 set inner_south [snap_down [expr {$channel_bottom - $palette_height}] $core_lly $row_height]
 set outer_south [snap_down [expr {$inner_south - $palette_gap - $palette_height}] $core_lly $row_height]
 place_fixed [dict get $palettes 0] $palette_x $inner_north R0
-place_fixed [dict get $palettes 1] $palette_x $outer_north R0
+place_fixed [dict get $palettes 1] $palette_x $outer_north MX
 place_fixed [dict get $palettes 2] $palette_x $inner_south MX
-place_fixed [dict get $palettes 3] $palette_x $outer_south MX
+place_fixed [dict get $palettes 3] $palette_x $outer_south R0
