@@ -22,27 +22,35 @@ backend-pictures: $(BACKEND_BUILD)/clock_tree.png $(BACKEND_BUILD)/routed.png
 define corner_reports
 	@for corner in slow fast; do \
 	  STAGE=$(1) CORNER=$$corner $(PNR) -log $(BACKEND_BUILD)/$(1)_$$corner.log flow/stage_report.tcl > /dev/null \
-	    || { tail -20 $(BACKEND_BUILD)/$(1)_$$corner.log; exit 1; }; \
+	    || { tail -20 $(BACKEND_BUILD)/$(1)_$$corner.log; rm -f $@; exit 1; }; \
 	  head -3 $(STAGE_REPORT_DIR)/$(1)_$$corner.txt; \
 	done
 endef
 
+# hold repair of a stage with the fast corner alone, as the corner reports time it
+define fast_hold
+	STAGE=$(1) $(PNR) -log $(BACKEND_BUILD)/$(1)_hold_fast.log flow/hold_fast.tcl > /dev/null \
+	  || { tail -40 $(BACKEND_BUILD)/$(1)_hold_fast.log; rm -f $@; exit 1; }
+endef
+
 # clock tree, timing repair and legal placement
 $(BACKEND_BUILD)/cts.sum: $(DB_DIR)/place.odb FORCE
-	$(call content_sum,$(DB_DIR)/place.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/cts.tcl,$(LAYPNR) -version)
+	$(call content_sum,$(DB_DIR)/place.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/cts.tcl flow/hold_fast.tcl,$(LAYPNR) -version)
 
 $(DB_DIR)/cts.odb: $(BACKEND_BUILD)/cts.sum
 	$(PNR) -log $(BACKEND_BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -40 $(BACKEND_BUILD)/cts.log; exit 1; }
+	$(call fast_hold,cts)
 	$(call corner_reports,cts)
 
 $(DB_DIR)/cts.def: $(DB_DIR)/cts.odb
 
 # global route, repair, antennas, fill and detailed route; the script sets its own thread count
 $(BACKEND_BUILD)/route.sum: $(DB_DIR)/cts.odb FORCE
-	$(call content_sum,$(DB_DIR)/cts.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/route.tcl,$(LAYPNR) -version)
+	$(call content_sum,$(DB_DIR)/cts.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/route.tcl flow/hold_fast.tcl,$(LAYPNR) -version)
 
 $(DB_DIR)/route.odb: $(BACKEND_BUILD)/route.sum
 	$(PNR) -log $(BACKEND_BUILD)/route.log flow/route.tcl > /dev/null || { tail -40 $(BACKEND_BUILD)/route.log; exit 1; }
+	$(call fast_hold,route)
 	@cat $(STAGE_REPORT_DIR)/route_summary.txt
 	$(call corner_reports,route)
 
