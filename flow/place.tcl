@@ -19,6 +19,9 @@ source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 set second_placement [clock seconds]
 
+# a buffer at each switching port, which sign-off asks for
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in this mode, so its tree needs -case_ports
 estimate_parasitics -placement
 repair_design -case_ports
