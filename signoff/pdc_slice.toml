@@ -31,3 +31,30 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both reset synchronizers released in shift, so the outside resets reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q", "u_ring_bridge.ack_q", "u_ring_bridge.core_ready_q"]
+reason = "four-phase request and acknowledge of the register crossing, and the core's ready status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_addr_q", "u_ring_node.held_write_q", "u_ring_node.held_data_q"]
+reason = "ring access held from a ring cycle before the request rises until the acknowledge falls; the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.read_data_q"]
+reason = "read data loaded before the acknowledge rises and held until the next access; the ring side loads it only after the synchronized acknowledge"
