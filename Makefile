@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/flow.mk
 -include tools/backend.mk
+-include tools/views.mk
 -include tools/checks.mk
 
 .PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci signoff signoff-run views
