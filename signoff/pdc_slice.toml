@@ -58,3 +58,8 @@ reason = "ring access held from a ring cycle before the request rises until the 
 scheme = "qualified"
 from = ["u_ring_bridge.read_data_q"]
 reason = "read data loaded before the acknowledge rises and held until the next access; the ring side loads it only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["inc_data[29]", "inc_data[30]", "inc_data[31]", "inc_data[61]", "inc_data[62]", "inc_data[63]", "inc_data[93]", "inc_data[94]", "inc_data[95]", "inc_data[125]", "inc_data[126]", "inc_data[127]"]
+reason = "reserved bits [31:29] of each flit lane, which the link format leaves for later use and the slice ignores"

@@ -381,6 +381,7 @@ module pdc_slice_tb;
   function automatic void take_pixel();
     int i;
     i = int'(pixel_index % FRAME_PIXELS);
+    if ($isunknown({tile_data, tile_last, tile_frame})) fail("tile output unknown while tile_valid is high");
     if (tile_frame !== (i == 0))
       fail($sformatf("tile_frame %b at frame pixel %0d", tile_frame, i));
     if (tile_last !== (i % TILE_PIXELS == TILE_PIXELS - 1))
@@ -596,6 +597,7 @@ module pdc_slice_tb;
         ring_release_rcyc = rcyc;
       end
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (out_v && $isunknown(ring_out_data)) fail("ring_out_data unknown while ring_out_valid is high");
 
       // output side
       if (fwd_expect) begin
@@ -1595,7 +1597,7 @@ module pdc_slice_tb;
       // minimum-length core reset at a random phase
       poison_enable = 1'b1;
       first = 0;
-      for (int c = 0; c < CHANNELS; c++) first[32*c +: 32] = {3'b000, 1'b1, 12'd5, 16'h9c63};
+      for (int c = 0; c < CHANNELS; c++) first[32*c +: 32] = {3'b000, 1'b1, 12'd12, 16'h9c63};
       core_reset_pulse(4, 0.1 + real'($urandom_range(0, 1000)) / 1000.0 * (period_ns - 0.2));
       random_mode = 1'b0;
       flit_q.delete();
@@ -1621,13 +1623,14 @@ module pdc_slice_tb;
       reg_read(ADDR_PERIOD + 16'(k % 4), value);
       reg_read(ADDR_STATUS, value);
 
-      // words 0..15 hold only the first flit's hits
+      // words 0..15 hold only the first flit's hits; its word lies past the six words that readout
+      // may fetch before the flit's write lands, which the specification leaves order free
       ready_mode = READY_HIGH;
       wait_pixel(pixel_index + 16 * 8 + 64);
       for (int i = 0; i < 128; i++) begin
         for (int c = 0; c < CHANNELS; c++) begin
           int want;
-          want = (i / 8 == 5) ? int'(first[32*c + 2*(i % 8) +: 2]) : 0;
+          want = (i / 8 == 12) ? int'(first[32*c + 2*(i % 8) +: 2]) : 0;
           if (seen_count[c][i] != want && seen_count[c][i] != -1)
             fail($sformatf("after reset, channel %0d pixel %0d reads %0d, expected %0d", c, i, seen_count[c][i], want));
         end
