@@ -1,0 +1,93 @@
+pdc_slice integration notes
+===========================
+
+pdc_slice is delivered as a hard block for the display ASIC's top level, one instance for each of
+the four column slices. It is flat, holds its own twelve SRAMs and power grid, and leaves
+TopMetal2 to the chip. The views are built by ``make views`` into ``build/views/``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``pdc_slice.gds``
+     - the kit's cell and SRAM layouts merged in
+   * - abstract
+     - ``pdc_slice.lef``
+     - supply pins on TopMetal1, obstructions over Metal1 to Metal5
+   * - netlist
+     - ``pdc_slice.v``
+     - the routed netlist with scan chains, clock tree and repair cells
+   * - DEF
+     - ``pdc_slice.def``
+     - the routed database
+   * - timing models
+     - ``pdc_slice_slow.lib``, ``pdc_slice_typ.lib``, ``pdc_slice_fast.lib``
+     - each written with only its corner loaded, from its own extraction
+   * - parasitics
+     - ``pdc_slice_slow.spef``, ``pdc_slice_typ.spef``, ``pdc_slice_fast.spef``
+     - the kit's extraction rules are nominal only, so the three differ only in rounding; the
+       sign-off extraction scales them by 1.12 (slow) and 0.88 (fast)
+   * - constraints
+     - ``pdc_slice.sdc`` (func, propagated clocks), ``pdc_slice_shift.sdc``
+     - the shift constraints read the sign-off command's helper for port budgets
+
+The timing models leave out the crossing and reset exceptions that name inner pins, so they
+time those few paths more tightly than the block's own sign-off.
+
+Placement and pins
+------------------
+
+The die is 4,026.72 um by 2,706.48 um (run r02). The clock and core reset enter at the
+southwest corner beside the rasterizer. The increment link is on the west edge at the height of
+the central channel, the tile stream on the east edge at the same height, the ring on the north
+edge over the palettes, and the scan ports on the south edge east of the bank strips. Slices
+abut on no edge, so the ring runs between neighbours over the chip's own routing.
+
+Clock
+-----
+
+The core clock's insertion delay from the block's clk pin to its registers and SRAM clock pins
+is 2.58 ns at the slow corner in sign-off (run r04), within the specification's 3.0 ns, with a
+skew of 0.27 ns among the registers that sign-off measures. The chip's spine must deliver clk to
+each slice's pin with the same latency for all four slices, and balance its neighbours against
+a block latency of 2.58 ns. The ring clock has its own small tree at the northeast (0.58 ns).
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the block's registers, as the specification
+states: increment link 4.6 ns in and out, tile stream 5.7 ns, ring 22 ns. Every output comes
+from a register through a buffer. The ring is a chain through the four slices; a slice acts only
+on requests whose hop count is zero, so the controller addresses the slice at position n with
+hop count n. The controller keeps one ring access outstanding and retries a refused one.
+
+Resets
+------
+
+rst_n must stay low for at least 4 clk cycles with clk running, and ring_rst_n for at least 4
+ring_clk cycles with ring_clk running. Either may be asserted alone. While inc_active is low the
+rasterizer holds no credits and sends nothing; after it rises the slice returns eight credits.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps: 2.2 um wide, vertical, 75.6 um apart
+(VDD and VSS alternating at 37.8 um), from the core's south edge to its north edge. The chip's
+TopMetal2 straps must run east to west across them and connect with vias at every crossing. The
+sign-off run feeds each net over all of its TopMetal1 straps and reads a static drop of 0.05% at
+the workload's power (run r05). The block is flat, so the 3% limit is not shared out inside it;
+at the chip, the drop of the TopMetal2 grid adds to it.
+
+Test
+----
+
+Scan shift runs at 20 MHz with scan_mode and scan_en high. scan_mode holds both reset
+synchronizers released and the SRAM enables off. There are nine chains: scan_in[0] to [7] on
+clk with 1,083 flops each and scan_in[8] on ring_clk with 161 flops, each ending at the
+scan_out of the same index. The SRAMs are not on the chains and have their BIST pins tied off.

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something; each has a record beside this file. Slack is in ns
+at the slow corner for setup and at the fast corner for hold (ideal clocks at placement), with 5%
+derates and the specification's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - cell area (um2)
+   * - r01
+     - fb6bba0
+     - synthesis at LANES 8 and 4
+     - -0.26 (estimate)
+     - -1.80 (estimate)
+     -
+     -
+     -
+     - 668,751 / 568,919
+   * - r02
+     - fb6bba0
+     - placement
+     - +0.878
+     - 0
+     - -0.604 (slow, ideal)
+     -
+     -
+     - 829,230
+   * - r02
+     - 164c6fc
+     - placement
+     - +0.911
+     - 0
+     - -0.593 (slow, ideal)
+     -
+     -
+     - 926,761
+   * - r03
+     - dcf6044
+     - GDS
+     - +1.373
+     - 0
+     - +0.100
+     - 0
+     - 0 (router)
+     - not recorded
+   * - r04
+     - 6e01739
+     - clock tree (stopped on fast hold)
+     - +1.275
+     - 0
+     - -0.018
+     -
+     -
+     -
+   * - r04
+     - a6b3ea4
+     - GDS, sign-off timing and electrical
+     - +1.377 (sign-off)
+     - 0
+     - +0.015 (sign-off, before the margin change); +0.130 (flow, after)
+     - 0
+     - 0 (router)
+     - 1,029,826
+   * - r05
+     - a6b3ea4 (layout), 1c87f57 (configuration)
+     - whole sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 1,029,826
+
+runs/signoff.csv holds the figures of the last whole sign-off run, which the sign-off command
+compares with each later run.
