@@ -10,7 +10,7 @@ include tools/flow.mk
 -include tools/views.mk
 -include tools/checks.mk
 
-.PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci signoff signoff-run views
+.PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci signoff signoff-run signoff-spef views
 
 help:
 	@echo "targets: model synth floorplan place equivalence cts route gds views ci signoff"
@@ -21,7 +21,7 @@ model:
 
 # continuous integration
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
 
 ci-place: place placed-picture
 
@@ -35,7 +35,16 @@ ci-floorplan: check-floorplan check-floorplan-case check-kept-nets
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan
 
 # whole sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks
-signoff: gds signoff-run own-checks
+signoff: gds signoff-run signoff-spef own-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# the clock check reads the parasitics that the sign-off run extracted, one file a corner
+SIGNOFF_SPEF := build/signoff/pdc_slice/parasitics
+CLOCK_SPEF := build/checks/spef/@CORNER@.spef
+signoff-spef:
+	mkdir -p build/checks/spef
+	cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef build/checks/spef/slow.spef
+	cp $(SIGNOFF_SPEF)/typ_1p20V_25C.spef build/checks/spef/typ.spef
+	cp $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef build/checks/spef/fast.spef
