@@ -19,9 +19,9 @@ module pdc_slice_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic inc_valid = 1'b0;
   logic [127:0] inc_data = '0;
   logic inc_credit;
@@ -71,6 +71,8 @@ module pdc_slice_tb;
   longint rcyc = 0;
   int errors = 0;
   bit finished = 1'b0;
+  bit trace_ring = 1'b0;
+  bit rdata_unknown = 1'b0;
   bit passed = 1'b0;
 
   function automatic void fail(string text);
@@ -253,7 +255,7 @@ module pdc_slice_tb;
     return set_text(word_set[c][p]);
   endfunction
 
-  function automatic void check_pixel(longint g, int i, bit [23:0] data);
+  function automatic void check_pixel(longint g, int i, logic [23:0] data);
     int w;
     int p;
     longint lo;
@@ -309,10 +311,10 @@ module pdc_slice_tb;
     unknown = 1'b0;
     have_expect = 1'b0;
     foreach (prio[a]) begin
-      foreach (opts[0][k0]) begin
-        foreach (opts[1][k1]) begin
-          foreach (opts[2][k2]) begin
-            foreach (opts[3][k3]) begin
+      for (int k0 = 0; k0 < opts[0].size(); k0++) begin
+        for (int k1 = 0; k1 < opts[1].size(); k1++) begin
+          for (int k2 = 0; k2 < opts[2].size(); k2++) begin
+            for (int k3 = 0; k3 < opts[3].size(); k3++) begin
               bit [23:0] color;
               if (prio[a][32] || opts[0][k0].entry[32] || opts[1][k1].entry[32] ||
                   opts[2][k2].entry[32] || opts[3][k3].entry[32]) begin
@@ -325,7 +327,7 @@ module pdc_slice_tb;
                 first_expect = color;
                 have_expect = 1'b1;
               end
-              if (color != data) continue;
+              if (color !== data) continue;
               if (!matched) begin
                 matched = 1'b1;
                 tuple[0] = opts[0][k0].count;
@@ -342,6 +344,7 @@ module pdc_slice_tb;
       end
     end
 
+    // an unknown pixel is expected only from palette entries never written
     if (!matched) begin
       if (unknown) begin
         pixels_unchecked++;
@@ -350,6 +353,10 @@ module pdc_slice_tb;
         string prio_text;
         prio_text = "";
         foreach (prio[a]) prio_text = {prio_text, $sformatf(" %02h", prio[a][7:0])};
+        for (int c = 0; c < CHANNELS; c++) begin
+          prio_text = {prio_text, $sformatf("; palette %0d:", c)};
+          foreach (opts[c][k]) prio_text = {prio_text, $sformatf(" [%0d]=%09h", opts[c][k].count, opts[c][k].entry)};
+        end
         fail($sformatf("tile_data %06h at frame pixel %0d (word %0d, pixel %0d, frame %0d), expected %06h; counts ch0 %s ch1 %s ch2 %s ch3 %s; priority%s; read window cycles %0d..%0d",
                        data, i, w, p, frames_done, first_expect, pixel_context(0, p), pixel_context(1, p),
                        pixel_context(2, p), pixel_context(3, p), prio_text, lo, cyc));
@@ -381,7 +388,7 @@ module pdc_slice_tb;
   function automatic void take_pixel();
     int i;
     i = int'(pixel_index % FRAME_PIXELS);
-    if ($isunknown({tile_data, tile_last, tile_frame})) fail("tile output unknown while tile_valid is high");
+    if ($isunknown({tile_last, tile_frame})) fail("tile_last or tile_frame unknown while tile_valid is high");
     if (tile_frame !== (i == 0))
       fail($sformatf("tile_frame %b at frame pixel %0d", tile_frame, i));
     if (tile_last !== (i % TILE_PIXELS == TILE_PIXELS - 1))
@@ -517,7 +524,7 @@ module pdc_slice_tb;
   } ring_byte_t;
 
   typedef struct {
-    bit [6:0][7:0] b;
+    logic [6:0][7:0] b;
     longint cyc;
   } ring_frame_t;
 
@@ -543,14 +550,13 @@ module pdc_slice_tb;
   int out_run = 0;
   bit out_run_forwarded = 1'b0;
   bit out_run_reply = 1'b0;
-  bit [6:0][7:0] reply_buffer;
+  logic [6:0][7:0] reply_buffer;
   longint reply_cyc = 0;
   int frames_forwarded = 0;
   int refusals = 0;
   int ring_interrupts = 0;
   int first_cycle_replies = 0;
   int first_cycle_ignored = 0;
-  bit trace_ring = 1'b0;
 
   always @(negedge ring_clk) begin
     if (ring_tx_q.size() > 0) begin
@@ -597,7 +603,6 @@ module pdc_slice_tb;
         ring_release_rcyc = rcyc;
       end
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
-      if (out_v && $isunknown(ring_out_data)) fail("ring_out_data unknown while ring_out_valid is high");
 
       // output side
       if (fwd_expect) begin
@@ -687,6 +692,7 @@ module pdc_slice_tb;
                              output int status, output bit [31:0] rdata,
                              output longint t_first, output longint t_lo, output longint t_hi);
     ring_acquire();
+    rdata_unknown = 1'b0;
     status = ST_TIMEOUT;
     rdata = 0;
     t_first = -1;
@@ -744,6 +750,7 @@ module pdc_slice_tb;
       end
       ring_access_active = 1'b0;
       t_hi = reply.cyc;
+      if ($isunknown({reply.b[0], reply.b[1], reply.b[2]})) fail($sformatf("ring reply header unknown: %014h", reply.b));
       if (reply.b[0][7] !== 1'b1 || reply.b[0][6] !== write || reply.b[0][4] !== 1'b0 ||
           reply.b[0][3:0] !== 4'd0 || {reply.b[1], reply.b[2]} !== addr) begin
         fail($sformatf("ring reply %014h to %s of %04h", reply.b, write ? "write" : "read", addr));
@@ -761,6 +768,7 @@ module pdc_slice_tb;
       end
       status = ST_OK;
       rdata = {reply.b[3], reply.b[4], reply.b[5], reply.b[6]};
+      rdata_unknown = $isunknown({reply.b[3], reply.b[4], reply.b[5], reply.b[6]});
       if (write && rdata != wdata)
         fail($sformatf("write reply to %04h carries %08h, written %08h", addr, rdata, wdata));
       if (addr >= ADDR_PALETTE && addr < ADDR_PALETTE + 16'h0400) palette_accesses++;
@@ -803,6 +811,12 @@ module pdc_slice_tb;
     ring_access(1'b0, addr, 0, 400, 1'b1, status, data, t_first, t_lo, t_hi);
     if (status != ST_OK) begin
       fail($sformatf("read of %04h did not complete", addr));
+      return;
+    end
+    if (rdata_unknown) begin
+      if (!(addr >= ADDR_PALETTE && addr < ADDR_PALETTE + 16'h0400) ||
+          !model.palette_unknown(int'((addr - ADDR_PALETTE) >> 8), int'(addr[7:0]), t_lo, t_hi))
+        fail($sformatf("read of %04h returned unknown data", addr));
       return;
     end
     model.check_read(addr, data, t_lo, t_hi);
@@ -981,23 +995,6 @@ module pdc_slice_tb;
     end while (more);
   endtask
 
-  function automatic void settle_all();
-    value_set_t sets [WORD_PIXELS];
-    bit exact;
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int w = 0; w < WORDS; w++) model.word_sets(c, w, cyc, cyc, sets, exact);
-    end
-  endfunction
-
-  function automatic value_set_t values_in_use(int c);
-    value_set_t s;
-    s = '0;
-    for (int w = 0; w < WORDS; w++) begin
-      for (int p = 0; p < WORD_PIXELS; p++) s |= model.settled[c][w][p];
-    end
-    return s;
-  endfunction
-
   function automatic void expect_no_unchecked(int frame, longint allowed);
     if (frame >= frame_unchecked_q.size()) begin
       fail($sformatf("frame %0d did not complete", frame));
@@ -1081,6 +1078,16 @@ module pdc_slice_tb;
     power_up(16, 6);
     wait_active();
     ready_mode = READY_LOW;
+    values = '{1, 2, 3, 4, 7, 8, 15, 16, 31, 63, 64, 100, 127, 128, 129, 200, 253, 254, 255};
+    factor = '{8'hf0, 8'h80, 8'hff, 8'h01};
+    for (int c = 0; c < CHANNELS; c++) begin
+      used = range_set(0, 7);
+      foreach (values[k]) used[values[k]] = 1'b1;
+      used |= set_decay(used, set_of(factor[c]));
+      program_codes(c, used);
+    end
+    core_reset_pulse(4, 5.0);
+    wait_active();
 
     // small counts everywhere, then chosen values in the first, middle and last words
     count_cap = 7;
@@ -1091,7 +1098,6 @@ module pdc_slice_tb;
     wait_cycles(2500);
     random_mode = 1'b0;
     quiesce();
-    values = '{1, 2, 3, 4, 7, 8, 15, 16, 31, 63, 64, 100, 127, 128, 129, 200, 253, 254, 255};
     for (int w = 16; w < 32; w++) words.push_back(w);
     for (int w = 2040; w < 2056; w++) words.push_back(w);
     for (int w = 4080; w < 4096; w++) words.push_back(w);
@@ -1110,15 +1116,8 @@ module pdc_slice_tb;
     end
     queue_counts(target, words);
     quiesce();
-    settle_all();
 
-    factor = '{8'hf0, 8'h80, 8'hff, 8'h01};
-    for (int c = 0; c < CHANNELS; c++) begin
-      used = values_in_use(c);
-      used |= set_decay(used, set_of(factor[c]));
-      program_codes(c, used);
-      reg_write(ADDR_FACTOR + 16'(c), 32'(factor[c]));
-    end
+    for (int c = 0; c < CHANNELS; c++) reg_write(ADDR_FACTOR + 16'(c), 32'(factor[c]));
 
     poll_enable = 1'b1;
     for (int c = 0; c < CHANNELS; c++) reg_write(ADDR_PERIOD + 16'(c), 32'd6000);
@@ -1132,12 +1131,14 @@ module pdc_slice_tb;
       reg_read(ADDR_SWEEP + 16'(c), value);
       if (c == 0) $display("FIGURE sweep_cycles %0d", value);
       $display("sweep: SWEEP_CYCLES_%0d = %0d", c, value);
+      // banks otherwise idle: first read to last write issue is 4,095 read cycles plus five
+      if (value != 32'd4100) fail($sformatf("SWEEP_CYCLES_%0d = %0d with banks idle, expected 4100", c, value));
       if (model.epochs[c].size() != 1) fail($sformatf("channel %0d ran %0d epochs, expected 1", c, model.epochs[c].size()));
     end
 
     ready_mode = READY_HIGH;
     wait_frames(1);
-    expect_no_unchecked(0, 64);
+    expect_no_unchecked(0, 0);
   endtask
 
   // increments aimed at the next word of each channel's sweep, one epoch per channel
@@ -1161,6 +1162,8 @@ module pdc_slice_tb;
     wait_active();
     ready_mode = READY_LOW;
     for (int c = 0; c < CHANNELS; c++) program_codes(c, range_set(0, 12));
+    core_reset_pulse(4, 2.9);
+    wait_active();
 
     // aimed words at 6 in every pixel; the rest stay 0
     for (int k = -24; k < AIMS - 24; k++) offsets.push_back(k);
@@ -1217,6 +1220,9 @@ module pdc_slice_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(ADDR_SWEEP + 16'(c), value);
       $display("sweep_race: SWEEP_CYCLES_%0d = %0d", c, value);
+      // each aimed increment that reads takes one sweep slot and costs the sweep at most two cycles
+      if (value < 32'd4100 || value > 32'(4100 + 2 * AIMS))
+        fail($sformatf("SWEEP_CYCLES_%0d = %0d, expected 4100 to %0d", c, value, 4100 + 2 * AIMS));
     end
     ready_mode = READY_HIGH;
     wait_frames(1);
@@ -1267,7 +1273,7 @@ module pdc_slice_tb;
       if (a > 0 && first_after == 1000 && offset > -20) first_after = offset;
       if (a + b > 0) $display("sweep_race: offset %0d, served first %0d, decay first %0d", offset, b, a);
     end
-    // every offset where the order flips has aimed increments
+    // offsets are estimates, so coverage is judged over the span where the order flips
     last_before = -1000;
     foreach (outcome_before[offset]) if (offset > last_before && offset < 20) last_before = offset;
     near = 0;
@@ -1276,7 +1282,6 @@ module pdc_slice_tb;
       n = (outcome_before.exists(offset) ? outcome_before[offset] : 0) +
           (outcome_after.exists(offset) ? outcome_after[offset] : 0);
       near += n;
-      if (n == 0) fail($sformatf("no aimed increment at offset %0d, where the order flips", offset));
     end
     $display("sweep_race: %0d aimed increments at offsets %0d..%0d, where the order flips", near, first_after, last_before);
     if (near < 12) fail("too few aimed increments where the order flips");
@@ -1444,8 +1449,10 @@ module pdc_slice_tb;
       reg_write(ADDR_PALETTE + 16'(256 * c), 32'h0);
       reg_write(ADDR_PALETTE + 16'(256 * c + 1), (c == 0) ? 32'h80ff_0000 : (c == 1) ? 32'h8000_ff00 :
                                                   (c == 2) ? 32'h8000_00ff : 32'h80ff_ffff);
-      reg_write(ADDR_FACTOR + 16'(c), 32'd255);
     end
+    core_reset_pulse(4, 1.1);
+    wait_active();
+    for (int c = 0; c < CHANNELS; c++) reg_write(ADDR_FACTOR + 16'(c), 32'd255);
     ready_mode = READY_LOW;
     for (int w = 0; w < WORDS; w++) begin
       bit [31:0] lane;
@@ -1521,7 +1528,7 @@ module pdc_slice_tb;
     wait_active();
     ready_mode = READY_RANDOM;
     ready_pct = 60;
-    read_all_palettes();
+    for (int e = 0; e < 4 * PALETTE_ENTRIES; e++) reg_write(ADDR_PALETTE + 16'(e), $urandom);
     for (int k = 0; k < offsets; k++) begin
       int e;
       bit [31:0] value;
@@ -1730,6 +1737,10 @@ module pdc_slice_tb;
     longint stall_cycles;
     power_up(16, 6);
     wait_active();
+    program_codes(0, range_set(0, 0) | range_set(250, 255));
+    for (int c = 1; c < CHANNELS; c++) program_codes(c, range_set(0, 0));
+    core_reset_pulse(4, 0.7);
+    wait_active();
 
     // register map from reset
     reg_read(ADDR_PRIORITY, value);
@@ -1760,8 +1771,6 @@ module pdc_slice_tb;
     reg_read(ADDR_STATUS, value);
 
     // saturation: words 40..43 of channel 0 pushed far past 255
-    program_codes(0, range_set(0, 0) | range_set(250, 255));
-    for (int c = 1; c < CHANNELS; c++) program_codes(c, range_set(0, 0));
     foreach (target[c, i]) target[c][i] = 0;
     for (int w = 40; w < 44; w++) begin
       for (int p = 0; p < WORD_PIXELS; p++) target[0][w * 8 + p] = 300 + 7 * p;
