@@ -1031,3 +1031,26 @@ figures marked as estimates are not measured. The figures of the sections
 Floorplan and clocking and Choice of LANES were measured on the RTL before
 the second core reset, the six-word readout buffers and the ring realignment
 were added.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 164c6fc. From there on an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason are recorded in the run records. The
+outline joins the limits as a goal from the synthesized netlist of that commit.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell area, synthesized
+     - 741,372 um2
+   * - macro area (eight banks, four palettes)
+     - 4,131,023 um2
+   * - core area at 46%
+     - 10,592,162 um2 (3,986.40 um by 2,661.12 um on the placement grid)
+   * - die
+     - 4,026.72 um by 2,706.48 um
+   * - aspect ratio of the core
+     - 1.498
