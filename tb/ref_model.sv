@@ -300,6 +300,17 @@ package pdc_ref_pkg;
       candidates(palette_versions[c][i], lo, hi, out);
     endfunction
 
+    function bit palette_known(int c, int i);
+      return palette_versions[c][i].size() > 0;
+    endfunction
+
+    function bit palette_unknown(int c, int i, longint lo, longint hi);
+      bit [32:0] cand [$];
+      candidates(palette_versions[c][i], lo, hi, cand);
+      foreach (cand[k]) if (cand[k][32]) return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void priority_candidates(longint lo, longint hi, output bit [32:0] out [$]);
       candidates(priority_versions, lo, hi, out);
     endfunction
@@ -338,7 +349,7 @@ package pdc_ref_pkg;
       end else if (addr >= ADDR_FACTOR && addr < ADDR_FACTOR + 4) begin
         c = int'(addr - ADDR_FACTOR);
         v.value = {24'd0, data[7:0]};
-        foreach (epochs[c][k]) begin
+        for (int k = 0; k < epochs[c].size(); k++) begin
           if (epochs[c][k].s_lo <= hi && epochs[c][k].e_hi >= lo)
             fail($sformatf("bench: FACTOR_%0d written during an epoch", c));
         end
@@ -521,7 +532,7 @@ package pdc_ref_pkg;
       int n_max;
       n_min = 0;
       n_max = 0;
-      foreach (drop_events[c][k]) begin
+      for (int k = 0; k < drop_events[c].size(); k++) begin
         status_event_t e;
         e = drop_events[c][k];
         if (e.clear) begin
@@ -544,7 +555,7 @@ package pdc_ref_pkg;
     function void sweep_seen(int c, int value, longint lo, longint hi);
       int done;
       done = -1;
-      foreach (epochs[c][k]) if (epochs[c][k].e_hi < lo) done = k;
+      for (int k = 0; k < epochs[c].size(); k++) if (epochs[c][k].e_hi < lo) done = k;
       if (done < 0) begin
         if (value != 0 && !(epochs[c].size() > 0 && epochs[c][0].e_lo <= hi))
           fail($sformatf("SWEEP_CYCLES_%0d = %0d with no epoch completed", c, value));
@@ -704,7 +715,7 @@ package pdc_ref_pkg;
     function int upper_bound(int c, int w, int p);
       int top;
       top = set_max(settled[c][w][p]);
-      foreach (pending[c][w][k]) top += pixel_hits(pending[c][w][k].hits, p);
+      for (int k = 0; k < pending[c][w].size(); k++) top += pixel_hits(pending[c][w][k].hits, p);
       return (top > 255) ? 255 : top;
     endfunction
 
