@@ -1717,6 +1717,21 @@ module pdc_slice_tb;
       if (rst_n !== 1'b1 || !link_live) wait_active();
       if (write) reg_read(addr, value);
     end
+
+    // a header in the first cycle after the node leaves reset, two edges after ring_rst_n rises
+    begin
+      int status;
+      bit [31:0] rdata;
+      longint t_first;
+      longint t_lo;
+      longint t_hi;
+      ring_reset_pulse(4, 2.0);
+      repeat (2) @(posedge ring_clk);
+      ring_access(1'b0, ADDR_PRIORITY, 0, 1, 1'b0, status, rdata, t_first, t_lo, t_hi);
+      if (status != ST_OK) fail("request in the first cycle after the ring reset ended not answered");
+      else model.check_read(ADDR_PRIORITY, rdata, t_lo, t_hi);
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(ADDR_FACTOR + 16'(c), value);
       reg_read(ADDR_PERIOD + 16'(c), value);
