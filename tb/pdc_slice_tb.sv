@@ -1804,16 +1804,19 @@ module pdc_slice_tb;
     $display("limits: %0d cycles with no credit held", zero_credit_cycles);
     if (zero_credit_cycles < 100) fail("credits were never exhausted");
 
-    // channel 0's lane alone: its queue fills on one bank while every flit slot waits on it
-    program_codes(0, range_set(0, 255));
-    for (int k = 0; k < 168; k++) begin
-      bit [127:0] flit;
-      flit = '0;
-      flit[31:0] = {3'b000, 1'b1, 12'(200 + 2 * (k % 2)), 16'hffff};
-      flit_q.push_back(flit);
+    // one channel's lane alone: its queue fills on one bank while every flit slot waits on it
+    for (int c = 0; c < CHANNELS; c++) begin
+      program_codes(c, range_set(0, 255));
+      // sixteen different words, so that no increment merges into one in flight and frees its slot early
+      for (int k = 0; k < 160; k++) begin
+        bit [127:0] flit;
+        flit = '0;
+        flit[32*c +: 32] = {3'b000, 1'b1, 12'(200 + 2 * (k % 16)), 16'hffff};
+        flit_q.push_back(flit);
+      end
+      send_enable = 1'b1;
+      quiesce();
     end
-    send_enable = 1'b1;
-    quiesce();
 
     // dropped expiries: four per epoch on channel 1, saturating at 15
     poll_enable = 1'b1;
