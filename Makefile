@@ -10,7 +10,7 @@ include tools/flow.mk
 -include tools/views.mk
 -include tools/checks.mk
 
-.PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci signoff signoff-run signoff-spef views
+.PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci signoff signoff-run signoff-spef feeds views
 
 help:
 	@echo "targets: model synth floorplan place equivalence cts route gds views ci signoff"
@@ -39,6 +39,10 @@ signoff: gds signoff-run signoff-spef own-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# IR drop is fed where the chip's TopMetal2 straps (151.2 um apart for each net) cross the block's pins
+feeds: views
+	python3 scripts/feed_points.py build/views/pdc_slice.lef --pitch 151.2 --output signoff/pdc_slice_feeds.toml
 
 # the clock check reads the parasitics that the sign-off run extracted, one file a corner
 SIGNOFF_SPEF := build/signoff/pdc_slice/parasitics

@@ -1,4 +1,4 @@
-include = "signoff/pdc_slice.limits.toml"
+include = ["signoff/pdc_slice.limits.toml", "signoff/pdc_slice_feeds.toml"]
 design = "design.json"
 
 [files]
