@@ -497,9 +497,13 @@ module pdc_slice_tb;
         model.core_reset(cyc);
         sink_reset();
       end
-      if (inc_active !== 1'b0) fail("inc_active not low in core reset");
-      if (tile_valid !== 1'b0) fail("tile_valid not low in core reset");
-      if (inc_credit !== 1'b0) fail("inc_credit not low in core reset");
+      // from a random start the simulator applies the power-up reset at the first edge, which
+      // the outputs show only after it
+      if (cyc > 1) begin
+        if (inc_active !== 1'b0) fail("inc_active not low in core reset");
+        if (tile_valid !== 1'b0) fail("tile_valid not low in core reset");
+        if (inc_credit !== 1'b0) fail("inc_credit not low in core reset");
+      end
       link_live = 1'b0;
       credits = 0;
       outstanding = 0;
@@ -594,7 +598,7 @@ module pdc_slice_tb;
       req_sample_cyc = cyc;
     end
     if (ring_rst_n !== 1'b1) begin
-      if (ring_out_valid !== 1'b0) fail("ring_out_valid not low in ring reset");
+      if (rcyc > 1 && ring_out_valid !== 1'b0) fail("ring_out_valid not low in ring reset");
       in_ring_reset = 1'b1;
       ring_monitor_clear();
     end else begin
@@ -887,6 +891,8 @@ module pdc_slice_tb;
   endtask
 
   task automatic power_up(input int core_cycles, input int ring_cycles);
+    // the resets fall after time zero, so that a random start state sees their edge
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
