@@ -73,13 +73,22 @@ derates and the specification's uncertainty.
      - 1,029,826
    * - r05
      - a6b3ea4 (layout), 1c87f57 (configuration)
-     - whole sign-off
-     - see record
-     - see record
-     - see record
+     - whole sign-off: FAIL in structure, bench, coverage, mutants, gatesim
+     - +1.378 (sign-off)
      - 0
-     - see record
-     - 1,029,826
+     - +0.107 (sign-off)
+     - 0
+     - 0 (kit deck)
+     - 1,030,498
+   * - r06
+     - 8b590b9
+     - sign-off of the five failed groups again, with lock, design and goals: all pass
+     - (not timed)
+     -
+     -
+     -
+     -
+     -
 
 runs/signoff.csv holds the figures of the last whole sign-off run, which the sign-off command
 compares with each later run.

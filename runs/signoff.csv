@@ -1,0 +1,16 @@
+name,figure,value
+pdc_slice,bench_frame_cycles,32768
+pdc_slice,bench_sweep_cycles,4100
+pdc_slice,cell_area_um2,1.0305e+06
+pdc_slice,core_area_um2,1.06083e+07
+pdc_slice,die_area_um2,1.08982e+07
+pdc_slice,excepted_endpoints,352
+pdc_slice,exceptions,18
+pdc_slice,hold_slack_ns,0.107068
+pdc_slice,max_delays_ns,61.428
+pdc_slice,period_ns,11.428
+pdc_slice,power_mw,54.3445
+pdc_slice,setup_slack_ns,1.37754
+pdc_slice,synth_cells,40901
+pdc_slice,timed_endpoints,44255
+pdc_slice,wire_length_um,3.57558e+06
