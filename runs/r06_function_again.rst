@@ -43,5 +43,6 @@ survivor that remains, the palette's memory enable stuck at 1, shows nothing at 
 the kit's SRAM model does nothing while its read and write enables are low. The bench also judges
 outputs in reset only after the power-up reset has acted, which random start states needed.
 
-This run is not a sign-off: the layout groups were not rerun here (they passed in r05 on the
-same layout), and a whole run on this commit had not finished when this record was written.
+This run is not a sign-off: the layout groups were not rerun here. They passed in r05 on the
+same layout: ``make gds`` in a clean clone of c3c7608 rebuilt a final DEF byte for byte equal to
+the one r05 judged. A whole run on this commit had not finished when this record was written.
