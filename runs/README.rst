@@ -89,6 +89,15 @@ derates and the specification's uncertainty.
      -
      -
      -
+   * - r07
+     - 0f4fdb9 (layout a6b3ea4)
+     - whole sign-off: SIGNOFF PASS
+     - +1.378 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     - 0
+     - 0 (kit deck)
+     - 1,030,498
 
 runs/signoff.csv holds the figures of the last whole sign-off run, which the sign-off command
 compares with each later run.
