@@ -1,0 +1,89 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000  # ceiling, twice the planned 32,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks by mode; the core clock of the 100 MHz grade is the 1.6 GS/s acquisition clock divided by 16
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.34]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.34]
+
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.34]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.34]
+
+# port budgets by interface and mode
+[[timing.port]]
+name = ["inc_*"]
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["tile_*"]
+modes = ["func"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.7]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# throughput
+[[goal]]
+figure = "bench_sweep_cycles"
+max = 4112
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 32768
+
+# the base revision's outline, so that the grade takes the same place in the chip's floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 10680000
+max = 10898300
