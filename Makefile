@@ -18,7 +18,7 @@ include tools/flow.mk
 -include tools/eco.mk
 
 .PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco ci signoff signoff-run signoff-spef feeds views eco-sources \
-  views-eco signoff-spef-eco
+  views-eco signoff-spef-eco signoff-inputs-check
 
 help:
 	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 views views-eco ci signoff"
@@ -50,17 +50,27 @@ ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 # Whole sign-off from a clean checkout: the base and both ECOs to GDS, the command on the base and on
 # the ECO revision side by side, ECO 1's frozen figures against the base, then the project's own
 # checks on both revisions and the hand-off views of both.
-signoff: gds eco1 eco2 signoff-run signoff-spef signoff-spef-eco own-checks own-checks-eco views
+# It ends by showing that the databases still hold what the sign-off runs read.
+signoff: gds eco1 eco2 signoff-run signoff-spef signoff-spef-eco own-checks own-checks-eco views signoff-inputs-check
 
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(ECO1_CONFIG)
+SIGNOFF_INPUTS := build/signoff/inputs.sha256
 signoff-run:
 	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) > $(SIGNOFF_INPUTS)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice.log 2>&1 & base=$$!; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_eco.log 2>&1 & eco=$$!; \
 	  wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
 	  signoff run $(ECO1_CONFIG) --only frozen --out build/signoff/pdc_slice_eco1 > $(SIGNOFF_LOGS)/pdc_slice_eco1.log 2>&1; \
 	  eco1_status=$$?; tail -n 4 $(SIGNOFF_LOGS)/*.log; \
 	  [ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco1_status -eq 0 ]
+	sha256sum -c $(SIGNOFF_INPUTS)
+
+# the files that the sign-off runs read, unchanged at the end of make signoff
+signoff-inputs-check:
+	sha256sum -c $(SIGNOFF_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
 
 # IR drop is fed where the chip's TopMetal2 straps (151.2 um apart for each net) cross the block's pins
 feeds: views-base
@@ -82,11 +92,14 @@ signoff-spef-eco:
 	cp $(SIGNOFF_ECO_SPEF)/typ_1p20V_25C.spef build/checks_eco/spef/typ.spef
 	cp $(SIGNOFF_ECO_SPEF)/fast_1p32V_m40C.spef build/checks_eco/spef/fast.spef
 
-# hand-off views of both revisions, the ECO revision's made by the same rules from its database
+# Hand-off views of both revisions, the ECO revision's made by the same rules from ECO 2's database
+# alone: VIEW_DB names the database, while the base flow's stages keep to build/pdc_slice. Each
+# revision's views must be byte for byte the files that its sign-off configuration names.
 views: views-base views-eco
 
 views-eco:
-	$(MAKE) views-base DB_DIR=$(ECO_DIR)/eco2 VIEWS_DIR=build/views_eco
+	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco2 VIEW_CONFIG=$(ECO_CONFIG) VIEWS_DIR=build/views_eco
+	$(MAKE) check-views-source-bad VIEWS_DIR=build/views_eco
 
 # ECO revisions: the base sources with the patches of eco/ applied in order, rev1 after ECO 1 and
 # rev2 after both. Files whose content is unchanged keep their dates.

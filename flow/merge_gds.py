@@ -96,8 +96,11 @@ def main():
             if info.layer == number and not top.begin_shapes_rec(index).at_end():
                 sys.exit(f"{name} ({info.layer}/{info.datatype}) holds shapes")
 
+    # The time fields of the library and structure headers are written as zero, so that one DEF always
+    # gives the same bytes.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.output, save)
     print(f"{args.output}: {len(masters)} masters from the kit, {copied} pin shapes drawn as metal, "
           f"nothing on {', '.join(args.empty_layer) or 'no layer checked'}")

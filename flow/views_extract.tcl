@@ -14,29 +14,7 @@ dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $views/pdc_slice_nominal.spef.next
+file rename -force $views/pdc_slice_nominal.spef.next $views/pdc_slice_nominal.spef
 
-set file [open $views/pdc_slice_nominal.spef.next]
-set nominal [read $file]
-close $file
-if {![regexp -indices {\n\*C_UNIT ([0-9.eE+-]+) (\S+)\n} [string range $nominal 0 4095] line value unit]} {
-  stage_fail "nominal SPEF has no C_UNIT in its header"
-}
-set unit_value [string range $nominal {*}$value]
-set unit_name [string range $nominal {*}$unit]
-
-# Sign-off extracts once and times the slow and fast corners at 1.12 and 0.88 of that capacitance,
-# written as the unit in the header. The corners' SPEFs take the same form.
-set cap_scales {slow 1.12 typ 1.0 fast 0.88}
-foreach corner $::env(VIEW_CORNERS) {
-  if {![dict exists $cap_scales $corner]} { stage_fail "no capacitance scale for corner $corner" }
-  set scaled [format "\n*C_UNIT %g %s\n" [expr {$unit_value * [dict get $cap_scales $corner]}] $unit_name]
-  set file [open $views/pdc_slice_$corner.spef.next w]
-  puts -nonewline $file [string replace $nominal {*}$line $scaled]
-  close $file
-  puts "$corner: [string trim $scaled]"
-}
-
-file delete $views/pdc_slice_nominal.spef.next
-foreach corner $::env(VIEW_CORNERS) {
-  file rename -force $views/pdc_slice_$corner.spef.next $views/pdc_slice_$corner.spef
-}
+# Sign-off extracts once and times the slow and fast corners at 1.12 and 0.88 of that capacitance;
+# scripts/spef_scale.py writes each corner's values from this nominal file.

@@ -7,8 +7,13 @@ set cap_scales {slow 1.12 typ 1.0 fast 0.88}
 set tolerance 0.01
 set unit_picofarads {PF 1.0 FF 1e-3}
 
-# total of the nets' capacitance times the unit in the header
+# Every corner's values are written in picofarads under C_UNIT 1 PF, so that a reader that takes the
+# unit as one, or knows only the usual units, reads each corner's own capacitance. The values
+# themselves are compared: the totals, and every net's value, at the ratio of sign-off's scales.
+set net_tolerance 0.001
+set net_floor 1e-6
 set totals {}
+set values {}
 foreach corner $corners {
   set name pdc_slice_$corner.spef
   if {![dict exists $cap_scales $corner]} {
@@ -30,6 +35,8 @@ foreach corner $corners {
         break
       }
       set total [expr {$total + $cap}]
+      regexp {^\*D_NET\s+(\S+)} $line -> net
+      dict set values $corner $net $cap
       incr nets
     } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value prefix]} {
       set prefix [string toupper $prefix]
@@ -38,6 +45,9 @@ foreach corner $corners {
         break
       }
       set unit [expr {$value * [dict get $unit_picofarads $prefix]}]
+      if {$value != 1.0 || $prefix ne "PF"} {
+        lappend failures "$name: C_UNIT $value $prefix, where each corner's values must stand under C_UNIT 1 PF"
+      }
     }
   }
   close $file
@@ -61,6 +71,29 @@ foreach first $checked {
       lappend failures "pdc_slice_$first.spef against pdc_slice_$second.spef: capacitance ratio [format %.4f $ratio], sign-off's [format %.4f $expected]"
     }
     puts [format "%-4s / %-4s ratio %.4f  expected %.4f  %s" $first $second $ratio $expected $verdict]
+    # net by net
+    set compared 0
+    set off 0
+    set example ""
+    dict for {net cap} [dict get $values $first] {
+      if {![dict exists $values $second $net]} {
+        incr off
+        if {$example eq ""} { set example "$net missing from pdc_slice_$second.spef" }
+        continue
+      }
+      set other [dict get $values $second $net]
+      if {$cap < $net_floor && $other < $net_floor} continue
+      incr compared
+      if {$other <= 0.0 || abs($cap / $other / $expected - 1.0) > $net_tolerance} {
+        incr off
+        if {$example eq ""} { set example "$net $cap against $other" }
+      }
+    }
+    set verdict [expr {$off == 0 && $compared > 0 ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      lappend failures "pdc_slice_$first.spef against pdc_slice_$second.spef: $off nets off the ratio of $compared compared ($example)"
+    }
+    puts [format "%-4s / %-4s %d nets compared, %d off the ratio  %s" $first $second $compared $off $verdict]
   }
 }
 

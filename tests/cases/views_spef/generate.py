@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-# Corner SPEFs that the views' SPEF check must refuse: all three carry the nominal capacitance at
-# C_UNIT 1 PF, as the views did before the corners were scaled. They differ only in the header's
-# date and in the last digit of some values.
+# Corner SPEFs that the views' SPEF check must refuse, in two forms.
+# - nominal (this folder): all three carry the nominal capacitance at C_UNIT 1 PF, as the views did
+#   before the corners were scaled. They differ only in the header's date and in the last digit of
+#   some values.
+# - header (../views_spef_unit, with --form header): the same values in all three, the corner's scale
+#   written as the unit in the header (C_UNIT 1.12 PF, 1 PF, 0.88 PF), as the views of release 1.0
+#   were; a reader that takes the unit as one times every corner at typical.
 import pathlib
 import sys
 import time
@@ -19,7 +23,10 @@ NETS = [
 ROUNDING = {"slow": 1, "typ": 0, "fast": -1}
 
 
-def spef(corner, minute):
+HEADER_UNITS = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+
+
+def spef(corner, minute, form="nominal"):
     date = time.strftime("%H:%M:%S %A %B %d, %Y", time.gmtime(60 * minute))
     lines = [
         '*SPEF "ieee 1481-1999"',
@@ -33,7 +40,7 @@ def spef(corner, minute):
         "*DELIMITER :",
         "*BUS_DELIMITER []",
         "*T_UNIT 1 NS",
-        "*C_UNIT 1 PF",
+        f"*C_UNIT {HEADER_UNITS[corner] if form == 'header' else '1'} PF",
         "*R_UNIT 1 OHM",
         "*L_UNIT 1 HENRY",
         "",
@@ -43,7 +50,8 @@ def spef(corner, minute):
         "",
     ]
     for name, pins, caps in NETS:
-        caps = [cap + ROUNDING[corner] * 1e-9 for cap in caps]
+        if form == "nominal":
+            caps = [cap + ROUNDING[corner] * 1e-9 for cap in caps]
         lines.append(f"*D_NET {name} {sum(caps):.6g}")
         lines.append("*CONN")
         for pin, direction, cell in pins:
@@ -59,10 +67,15 @@ def spef(corner, minute):
 
 
 def main():
-    folder = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else pathlib.Path(__file__).parent)
+    args = [arg for arg in sys.argv[1:] if not arg.startswith("--form")]
+    form = "header" if "--form=header" in sys.argv[1:] else "nominal"
+    default = pathlib.Path(__file__).parent
+    if form == "header":
+        default = default.parent / "views_spef_unit"
+    folder = pathlib.Path(args[0] if args else default)
     folder.mkdir(parents=True, exist_ok=True)
     for minute, corner in enumerate(["slow", "typ", "fast"]):
-        (folder / f"pdc_slice_{corner}.spef").write_text(spef(corner, minute))
+        (folder / f"pdc_slice_{corner}.spef").write_text(spef(corner, minute, form))
 
 
 if __name__ == "__main__":
