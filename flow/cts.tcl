@@ -87,6 +87,63 @@ set east_x [expr {($block_urx + $side_keepout + $palette_llx - $side_keepout) / 
 set net [trunk_run clock_trunk_east $from [list $east_x $channel_middle] $net]
 dict set nodes east $net
 
+# With capture taps (a grade's setting), the flops that capture a channel's bank read data, behind
+# buffers and inverters, hang off a lane tap of their own, which is timed like the other lane taps,
+# so that the banks can lead them by sram_lead without the other lane flops widening the skew.
+proc flops_through {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set found [concat $found [flops_through [[$inst findITerm [expr {[string match *buf* $master] ? "X" : "Y"}]] getNet]]]
+    }
+  }
+  return $found
+}
+# The sink on clk is the clock gate in front of a capture flop where there is one; such a gate must
+# gate capture flops alone.
+proc clock_driver {flop} {
+  foreach other [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+set capture_channel {}
+if {$capture_taps} {
+  set capture_flops {}
+  dict for {channel pair} $banks {
+    dict for {bank inst} $pair {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach flop [flops_through [$output getNet]] { dict set capture_flops [$flop getName] $channel }
+      }
+    }
+  }
+  if {[dict size $capture_flops] != 4 * 2 * 64} {
+    stage_fail "expected 512 flops behind the banks' read data, found [dict size $capture_flops]"
+  }
+  dict for {name channel} $capture_flops {
+    set sink [$block findInst $name]
+    set driver [clock_driver $sink]
+    if {$driver ne "" && [$driver findITerm GCLK] ne "NULL"} { set sink $driver }
+    dict set capture_channel [$sink getName] $channel
+  }
+  foreach name [dict keys $capture_channel] {
+    set gate [$block findInst $name]
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $capture_flops [[$load getInst] getName]]} {
+        stage_fail "clock gate $name also clocks [[$load getInst] getName], which captures no bank output"
+      }
+    }
+  }
+  puts "capture taps: [dict size $capture_flops] capture flops behind [dict size $capture_channel] sinks on clk"
+}
+
 # sinks by tap: each channel's lanes in a west and an east half, its two banks, and at the east end
 # the units beside the channel, those north of it, and the palettes
 set sinks {}
@@ -104,6 +161,10 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
     stage_fail "$name/[[$iterm getMTerm] getName] on clk is neither a register's nor a known macro's clock pin"
+  }
+  if {[dict exists $capture_channel $name]} {
+    dict lappend sinks lanes[dict get $capture_channel $name]_capture $iterm
+    continue
   }
   lassign [$inst getLocation] x y
   set x [microns $x]
@@ -223,11 +284,11 @@ proc capture_pins {tap} {
 
 # Taps nearer the root are held back by buffers in front of them until every tap's latest sink
 # comes within one buffer of the latest overall. Each macro tap is held back until its pins come
-# 0.3 ns before their earliest capture flop: never later, because the bank read path leaves about
+# sram_lead before their earliest capture flop: never later, because the bank read path leaves about
 # 1.1 ns, and early enough to spare some hold delay at the SRAM inputs within the 0.7 ns of skew.
+# The lead is sram_lead of the settings for the banks and palette_lead for the palettes.
 set pad_master sg13g2_buf_4
 set first_pad_delay 0.2
-set sram_lead 0.3
 set pad_limit 16
 proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
 proc earliest {pins} { tcl::mathfunc::min {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
@@ -253,7 +314,8 @@ for {set round 0} {$round < 6} {incr round} {
   dict for {tap pins} $tap_pins {
     set now [latest $pins]
     dict set before $tap $now
-    set target [expr {$tap in $lane_taps ? $goal : [earliest [capture_pins $tap]] - $sram_lead}]
+    set lead [expr {[string match *_palettes $tap] ? $palette_lead : $sram_lead}]
+    set target [expr {$tap in $lane_taps ? $goal : [earliest [capture_pins $tap]] - $lead}]
     dict set targets $tap $target
     set delay [expr {[dict exists $pad_delays $tap] ? [dict get $pad_delays $tap] : $pad_delay}]
     set count [expr {int(floor(($target - $now) / $delay))}]

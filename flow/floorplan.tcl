@@ -37,6 +37,8 @@ set flop_growth [expr {$flop_growth * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# a speed grade keeps the base's outline, whatever its own netlist adds up to
+if {[info exists fixed_core_size]} { lassign $fixed_core_size core_width core_height }
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$core_llx + $core_width}]
@@ -60,6 +62,7 @@ set column_pitch [expr {ceil(($bank_master_width + $column_gap) / $site_width) *
 set block_width [expr {3 * $column_pitch + $bank_master_width}]
 set channel_area [expr {$store_area + $store_flops * $flop_growth + 8 * $pin_band_area_per_bank}]
 set channel_height [expr {$channel_area / ($block_width * $channel_density) + 2 * $pin_keepout}]
+if {[info exists fixed_channel_height]} { set channel_height $fixed_channel_height }
 
 source flow/macros.tcl
 source flow/pins.tcl

@@ -35,7 +35,12 @@ tee -variable route_log [list global_route -congestion_report_file $congestion_r
 puts $route_log
 set overflow [route_overflow $route_log]
 puts $summary "global route overflow: $overflow"
-if {$overflow > 0} {
+# A grade may let detailed routing take edges that exceed only the adjusted capacity, where the
+# router states that every such edge still has free tracks; the detailed route's markers then judge.
+set free_tracks [regexp {gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $route_log]
+if {$overflow > 0 && $allow_overflow_with_free_tracks && $free_tracks} {
+  puts $summary "global route overflow of $overflow is over the adjusted capacity alone, every such edge has free tracks"
+} elseif {$overflow > 0} {
   close $summary
   stage_fail "global route overflows by $overflow tracks, see $congestion_report"
 }

@@ -104,3 +104,21 @@ set layout_dont_use {
 set place_density 0.55
 set timing_driven 1
 set wns_goal -0.57
+
+# clock tree: each bank's and palette's tap is held back until its pins come this far before their
+# earliest capture flop (flow/cts.tcl); a grade may give the flops that capture the banks' read data
+# taps of their own
+set sram_lead 0.3
+set palette_lead 0.3
+set capture_taps 0
+
+# routing: any overflow of global route stops the stage, unless a grade allows edges over the
+# adjusted capacity that still have free tracks
+set allow_overflow_with_free_tracks 0
+
+# A speed grade reads its own settings after these, from flow/grade_<name>.tcl, where it names its
+# constraints and every setting that differs from the base's.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}
+

@@ -1,0 +1,27 @@
+# The 100 MHz grade of pdc_slice: what differs from the base's settings, read after them.
+
+# the core clock at 10.0 ns; the shift mode is the base's
+set func_sdc constraints/100mhz/pdc_slice_func.sdc
+set unit_period 10.0
+
+# The base's outline and channel (its floorplan report), whatever this grade's netlist adds up to,
+# so that the grade takes the same place in the chip and the same pins.
+set fixed_core_size {3986.40 2661.12}
+set fixed_channel_height 363.0
+
+# The bank read is the wall at 10 ns (the specification's 100 MHz grade section): the banks' clock
+# pins lead the flops that capture their read data by 0.5 ns instead of 0.3 ns, and those flops hang
+# off taps of their own, timed to the latest lane tap, so that the lead does not widen the skew.
+# The palettes' read (5.1 ns) needs no more than the base's 0.3 ns, which keeps them from being the
+# earliest sinks.
+set capture_taps 1
+set sram_lead 0.5
+set palette_lead 0.3
+
+# placement's timing goal, 5% of the period
+set wns_goal -0.5
+
+# Global route of this grade leaves one Metal2 edge one track over its adjusted capacity at the
+# southeast corner of palette 0, where the router states that free tracks remain; detailed routing
+# and its markers judge it (run record r11).
+set allow_overflow_with_free_tracks 1
