@@ -1,7 +1,7 @@
 # clock tree, routing and GDS of pdc_slice; included by the top Makefile after flow.mk
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_BUILD := build/backend
+BACKEND_BUILD := build/backend$(grade_suffix)
 STAGE_REPORT_DIR := $(BACKEND_BUILD)/reports
 export STAGE_REPORT_DIR
 

@@ -2,7 +2,7 @@
 
 POPPY ?= poppy
 PYTHON_EXE ?= python3
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks$(grade_suffix)
 CASES := tests/cases
 
 SCAN_NETLIST ?= $(DB_DIR)/final.v

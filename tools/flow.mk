@@ -6,8 +6,16 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 LANES ?= 8
 
-FLOW_BUILD := build/flow
-DB_DIR := build/pdc_slice
+# A speed grade (GRADE=100mhz) runs the same stages from its own constraints and settings, in
+# folders of its own; without GRADE the base revision is built.
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+FLOW_BUILD := build/flow$(grade_suffix)
+DB_DIR := build/pdc_slice$(grade_suffix)
+# the ECO stages alone write under build/eco/
+ifneq ($(filter build/eco/%,$(DB_DIR)),)
+$(error the base flow's stages never write under build/eco/, and DB_DIR is $(DB_DIR))
+endif
 REPORT_DIR := $(FLOW_BUILD)/reports
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,15 +25,20 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/$(BANK)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(PALETTE)_slow_1p08V_125C.lib
 
 RTL := $(sort $(wildcard rtl/*.sv))
+ifeq ($(GRADE),)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/load.tcl
+else
+CONSTRAINTS := $(sort $(wildcard constraints/$(GRADE)/*.sdc)) constraints/pdc_slice_shift.sdc constraints/pdc_slice_crossings.sdc
+SETTINGS := flow/settings.tcl flow/load.tcl flow/grade_$(GRADE).tcl
+endif
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
 
 UNIT_AREAS := $(FLOW_BUILD)/synth/units.txt
 comma := ,
 space := $(subst ,, )
-export PDK_ROOT FLOW_HOME DB_DIR REPORT_DIR UNIT_AREAS
+export PDK_ROOT FLOW_HOME DB_DIR REPORT_DIR UNIT_AREAS GRADE
 PNR := $(LAYPNR) -no_init -no_splash -threads 4 -exit
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -112,22 +125,32 @@ check-kept-nets: $(DB_DIR)/synth.v $(DB_DIR)/placed.v
 	python3 scripts/check_kept_nets.py --lanes $(LANES) $(addprefix --liberty ,$(SLOW_LIBS)) \
 	  $(DB_DIR)/synth.v $(DB_DIR)/placed.v
 
-# equivalence of the placed netlist with the RTL, in the real folder, inputs one level below
-EQ_DIR = $(realpath build)/flow/eqcheck
-$(FLOW_BUILD)/eqcheck.sum: $(DB_DIR)/placed.v FORCE
-	$(call content_sum,$(DB_DIR)/placed.v $(RTL) tools/eqcheck_placed.yaml,$(EQCHECK) --version && $(GATESYN) --version)
+# Equivalence with the RTL, in the real folder, inputs one level below: the placed netlist in CI, and
+# the routed netlist (equivalence-final) among the own checks, which proves in full the compare points
+# that sign-off's RTL check leaves to random cycles.
+# $(1) name of the folder under FLOW_BUILD, $(2) the netlist
+define eqcheck_rule
+$(FLOW_BUILD)/$(1).sum: $(2) FORCE
+	$$(call content_sum,$(2) $(RTL) tools/eqcheck_placed.yaml,$(EQCHECK) --version && $(GATESYN) --version)
 
-$(FLOW_BUILD)/eqcheck/passed: $(FLOW_BUILD)/eqcheck.sum
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+$(FLOW_BUILD)/$(1)/passed: $(FLOW_BUILD)/$(1).sum
+	rm -rf $(realpath build)/$(notdir $(FLOW_BUILD))/$(1) && mkdir -p $(realpath build)/$(notdir $(FLOW_BUILD))/$(1)/in
 	$(GATESYN) ref --top pdc_slice -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/strip_ports.py scan_out < $(DB_DIR)/placed.v > $(EQ_DIR)/in/placed.v
-	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
-	sed 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck_placed.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
-	@tail -3 $(EQ_DIR)/eqcheck.log
-	touch $@
+	  --findings $(FLOW_BUILD)/$(1)/findings.txt -o $(FLOW_BUILD)/$(1)/in/ref.v $(RTL) > $(FLOW_BUILD)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/ref.log; exit 1; }
+	python3 tools/strip_ports.py scan_out < $(2) > $(FLOW_BUILD)/$(1)/in/placed.v
+	cp -r $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/$(1)/in/stages
+	sed 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck_placed.yaml > $(FLOW_BUILD)/$(1)/job.yaml
+	cd $(realpath build)/$(notdir $(FLOW_BUILD))/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	@tail -3 $(FLOW_BUILD)/$(1)/eqcheck.log
+	grep -q "Verdict: EQUIVALENT" $(FLOW_BUILD)/$(1)/eqcheck.log
+	touch $$@
+endef
+$(eval $(call eqcheck_rule,eqcheck,$(DB_DIR)/placed.v))
+$(eval $(call eqcheck_rule,eqcheck_final,$(DB_DIR)/final.v))
+
+.PHONY: equivalence-final
+equivalence-final: $(FLOW_BUILD)/eqcheck_final/passed
 
 # layout picture, drawn by OpenROAD from the DEF
 $(FLOW_BUILD)/placed.png: $(DB_DIR)/placed.def flow/picture.tcl
