@@ -5,6 +5,8 @@ SHELL := /bin/bash
 CONFIG := signoff/pdc_slice.toml
 ECO_CONFIG := signoff/pdc_slice_eco.toml
 ECO1_CONFIG := signoff/pdc_slice_eco1.toml
+GRADE_NAME := 100mhz
+GRADE_CONFIG := signoff/pdc_slice_100mhz.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv; --release applies the release bars and compares with that record,
 # so the two go in separate runs
@@ -56,6 +58,7 @@ signoff: gds eco1 eco2 signoff-run signoff-spef signoff-spef-eco own-checks own-
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(ECO1_CONFIG)
 SIGNOFF_INPUTS := build/signoff/inputs.sha256
+SIGNOFF_GRADE_INPUTS := build/signoff/inputs_$(GRADE_NAME).sha256
 signoff-run:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) > $(SIGNOFF_INPUTS)
@@ -78,7 +81,7 @@ feeds: views-base
 
 # the clock check reads the parasitics that the sign-off run extracted, one file a corner
 SIGNOFF_SPEF := build/signoff/pdc_slice/parasitics
-CLOCK_SPEF := build/checks/spef/@CORNER@.spef
+CLOCK_SPEF := build/checks$(grade_suffix)/spef/@CORNER@.spef
 signoff-spef:
 	mkdir -p build/checks/spef
 	cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef build/checks/spef/slow.spef
@@ -92,14 +95,66 @@ signoff-spef-eco:
 	cp $(SIGNOFF_ECO_SPEF)/typ_1p20V_25C.spef build/checks_eco/spef/typ.spef
 	cp $(SIGNOFF_ECO_SPEF)/fast_1p32V_m40C.spef build/checks_eco/spef/fast.spef
 
-# Hand-off views of both revisions, the ECO revision's made by the same rules from ECO 2's database
+# Hand-off views of both revisions and the grade, the ECO revision's made by the same rules from ECO 2's database
 # alone: VIEW_DB names the database, while the base flow's stages keep to build/pdc_slice. Each
 # revision's views must be byte for byte the files that its sign-off configuration names.
-views: views-base views-eco
+views: views-base views-eco views-grade
 
 views-eco:
 	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco2 VIEW_CONFIG=$(ECO_CONFIG) VIEWS_DIR=build/views_eco
 	$(MAKE) check-views-source-bad VIEWS_DIR=build/views_eco
+
+# The 100 MHz grade of the base revision: the same stages from constraints/100mhz and
+# flow/grade_100mhz.tcl, in folders of their own (build/pdc_slice_100mhz, build/flow_100mhz, ...).
+GRADE_VIEWS := build/views_$(GRADE_NAME)
+GRADE_CHECKS := build/checks_$(GRADE_NAME)
+SIGNOFF_GRADE_SPEF := build/signoff/pdc_slice_$(GRADE_NAME)/parasitics
+
+.PHONY: grade grade-place views-grade signoff-grade signoff-spef-grade own-checks-grade check-lef-grade \
+  check-lef-grade-bad ci-grade
+
+grade:
+	$(MAKE) gds placed-picture backend-pictures GRADE=$(GRADE_NAME)
+
+grade-place:
+	$(MAKE) place placed-picture GRADE=$(GRADE_NAME)
+
+views-grade:
+	$(MAKE) views-base GRADE=$(GRADE_NAME) VIEWS_DIR=$(GRADE_VIEWS) VIEW_CONFIG=$(GRADE_CONFIG)
+
+signoff-grade:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) > $(SIGNOFF_GRADE_INPUTS)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log 2>&1; \
+	  status=$$?; tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log; exit $$status
+
+signoff-spef-grade:
+	mkdir -p $(GRADE_CHECKS)/spef
+	cp $(SIGNOFF_GRADE_SPEF)/slow_1p08V_125C.spef $(GRADE_CHECKS)/spef/slow.spef
+	cp $(SIGNOFF_GRADE_SPEF)/typ_1p20V_25C.spef $(GRADE_CHECKS)/spef/typ.spef
+	cp $(SIGNOFF_GRADE_SPEF)/fast_1p32V_m40C.spef $(GRADE_CHECKS)/spef/fast.spef
+
+# the base's own checks on the grade, and its abstract against the base's: outline and pins
+own-checks-grade:
+	$(MAKE) own-checks GRADE=$(GRADE_NAME)
+	$(MAKE) check-lef-grade check-lef-grade-bad
+
+check-lef-grade: views-base views-grade
+	python3 scripts/lef_compare.py build/views/pdc_slice.lef $(GRADE_VIEWS)/pdc_slice.lef
+
+# the kept case moves one pin of the base's abstract by one site
+check-lef-grade-bad: views-base
+	@mkdir -p $(GRADE_CHECKS)/lef_bad
+	python3 tests/cases/lef_moved_pin/generate.py build/views/pdc_slice.lef $(GRADE_CHECKS)/lef_bad/moved.lef
+	! python3 scripts/lef_compare.py build/views/pdc_slice.lef $(GRADE_CHECKS)/lef_bad/moved.lef > $(GRADE_CHECKS)/lef_bad/check.log
+	@cat $(GRADE_CHECKS)/lef_bad/check.log
+	grep -q "^DIFF pin tile_valid: moved" $(GRADE_CHECKS)/lef_bad/check.log
+	grep -q "^LEF comparison FAIL: 1 differences$$" $(GRADE_CHECKS)/lef_bad/check.log
+
+# CI: the grade through global placement, its equivalence with the RTL, and its constraints and taps
+ci-grade:
+	$(MAKE) place equivalence GRADE=$(GRADE_NAME)
+	signoff run $(GRADE_CONFIG) --early build/pdc_slice_$(GRADE_NAME)/placed.def -j 4 --out build/signoff/ci-grade-early
 
 # ECO revisions: the base sources with the patches of eco/ applied in order, rev1 after ECO 1 and
 # rev2 after both. Files whose content is unchanged keep their dates.
