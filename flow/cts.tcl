@@ -292,11 +292,15 @@ set first_pad_delay 0.2
 set pad_limit 16
 proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
 proc earliest {pins} { tcl::mathfunc::min {*}[lmap pin $pins { sink_arrival $pin clk slow }] }
-proc pad_tap {tap count} {
+proc pad_tap {tap count {master ""}} {
+  if {$master eq ""} { set master $::pad_master }
   set inst [$::block findInst $tap]
   lassign [$inst getLocation] x y
+  # a capture tap's pads also feed the bank tap that shares its path
+  set loads [get_pins $tap/A]
+  if {[dict exists $::shared_taps $tap]} { lappend loads [get_pins [dict get $::shared_taps $tap]/A] }
   for {set k 0} {$k < $count} {incr k} {
-    set pad [insert_buffer -buffer_cell $::pad_master -load_pins [get_pins $tap/A] \
+    set pad [insert_buffer -buffer_cell $master -load_pins $loads \
       -location [list [microns $x] [microns $y]] -buffer_name ${tap}_pad -net_name ${tap}_padded]
     dict lappend ::pads $tap [get_full_name $pad]
   }
@@ -309,38 +313,158 @@ set pad_delay $first_pad_delay
 dict for {tap pins} $tap_pins {
   dict set pads $tap {}
 }
-for {set round 0} {$round < 6} {incr round} {
-  set added {}
-  dict for {tap pins} $tap_pins {
-    set now [latest $pins]
-    dict set before $tap $now
-    set lead [expr {[string match *_palettes $tap] ? $palette_lead : $sram_lead}]
-    set target [expr {$tap in $lane_taps ? $goal : [earliest [capture_pins $tap]] - $lead}]
-    dict set targets $tap $target
-    set delay [expr {[dict exists $pad_delays $tap] ? [dict get $pad_delays $tap] : $pad_delay}]
-    set count [expr {int(floor(($target - $now) / $delay))}]
-    set count [expr {min($count, $pad_limit - [llength [dict get $pads $tap]])}]
-    if {$count <= 0} continue
-    pad_tap $tap $count
-    dict set added $tap $count
+# rounds of pads in front of the taps of a subset, until none needs another
+proc pad_rounds {subset} {
+  global tap_pins pads pad_delays pad_delay before targets goal lane_taps palette_lead sram_lead macro_skew_budget pad_limit
+  for {set round 0} {$round < 6} {incr round} {
+    set added {}
+    dict for {tap pins} $tap_pins {
+      if {$tap ni $subset} continue
+      set now [latest $pins]
+      dict set before $tap $now
+      set lead [expr {[string match *_palettes $tap] ? $palette_lead : $sram_lead}]
+      set target [expr {$tap in $lane_taps ? $goal : max([earliest [capture_pins $tap]] - $lead, $goal - $macro_skew_budget)}]
+      dict set targets $tap $target
+      set delay [expr {[dict exists $pad_delays $tap] ? [dict get $pad_delays $tap] : $pad_delay}]
+      set count [expr {int(floor(($target - $now) / $delay))}]
+      set count [expr {min($count, $pad_limit - [llength [dict get $pads $tap]])}]
+      if {$count <= 0} continue
+      pad_tap $tap $count
+      dict set added $tap $count
+    }
+    if {![dict size $added]} break
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {tap count} $added {
+      dict set pad_delays $tap [expr {max(0.02, ([latest [dict get $tap_pins $tap]] - [dict get $before $tap]) / $count)}]
+    }
+    set measured [lsort -real [dict values $pad_delays]]
+    set pad_delay [lindex $measured [expr {[llength $measured] / 2}]]
   }
-  if {![dict size $added]} break
+}
+set macro_taps [lmap tap [dict keys $tap_pins] { if {$tap in $lane_taps} continue; set tap }]
+set shared_taps {}
+if {$share_capture_path} {
+  # Each bank tap takes its clock where the channel's capture tap does, so that the pads in front
+  # of the capture tap feed both, and the banks and their capture flops share the path up to there:
+  # the derates of the two sides act only on what follows.
+  foreach tap $macro_taps {
+    if {![regexp {banks(\d)$} $tap -> channel]} continue
+    set capture clock_tap_lanes${channel}_capture
+    set input [[$block findInst $tap] findITerm A]
+    $input disconnect
+    $input connect [[[$block findInst $capture] findITerm A] getNet]
+    dict set shared_taps $capture $tap
+  }
   detailed_placement
   estimate_parasitics -placement
-  dict for {tap count} $added {
-    dict set pad_delays $tap [expr {max(0.02, ([latest [dict get $tap_pins $tap]] - [dict get $before $tap]) / $count)}]
+  # the trunk lost the bank taps' load, so the goal is taken again
+  set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }]]
+  pad_rounds $lane_taps
+} else {
+  pad_rounds [dict keys $tap_pins]
+}
+
+# Tap trim (a grade's setting): pads come in steps of one buffer, about 0.12 ns, and leave each tap up
+# to a step short of its target. The trim then sizes each tap's own buffer and the pad in front of
+# it (the nearest), and keeps the pair whose arrival comes nearest its target from the side that is
+# safe: the lane taps (capture taps among them) at or below the goal, giving up a pad where sizing is
+# not enough, and the bank and palette taps at or above their target, taking a pad where it is not,
+# which is also held to no earlier than macro_skew_budget before the goal, so that the macros'
+# lead does not widen the skew. The capture taps go first, since the banks' targets follow them.
+proc size_and_measure {tap pad tap_master pad_master pins} {
+  [$::block findInst $tap] swapMaster [$::db findMaster $tap_master]
+  if {$pad ne ""} { [$::block findInst $pad] swapMaster [$::db findMaster $pad_master] }
+  latest $pins
+}
+proc remove_pad {tap} {
+  set name [lindex [dict get $::pads $tap] end]
+  set pad [$::block findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $pad} continue
+    $load disconnect
+    $load connect $input
   }
-  set measured [lsort -real [dict values $pad_delays]]
-  set pad_delay [lindex $measured [expr {[llength $measured] / 2}]]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  dict set ::pads $tap [lrange [dict get $::pads $tap] 0 end-1]
+}
+proc trim_tap {tap side target {tries 2}} {
+  set pins [dict get $::tap_pins $tap]
+  set pad [lindex [dict get $::pads $tap] end]
+  set tap_inst [$::block findInst $tap]
+  set original [list [[$tap_inst getMaster] getName] \
+    [expr {$pad eq "" ? "" : [[[$::block findInst $pad] getMaster] getName]}]]
+  set best ""
+  set best_arrival ""
+  foreach tap_master $::trim_tap_masters {
+    foreach pad_master [expr {$pad eq "" ? {""} : $::trim_pad_masters}] {
+      set arrival [size_and_measure $tap $pad $tap_master $pad_master $pins]
+      set ok [expr {$side eq "below" ? $arrival <= $target : $arrival >= $target}]
+      if {!$ok} continue
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best [list $tap_master $pad_master]
+        set best_arrival $arrival
+      }
+    }
+  }
+  if {$best eq ""} {
+    size_and_measure $tap $pad {*}$original $pins
+    # a lane tap that no sizing brings down to the goal gives up its nearest pad and is tried again
+    if {$side eq "below" && $tries > 1 && $pad ne ""} {
+      remove_pad $tap
+      estimate_parasitics -placement
+      return [trim_tap $tap $side $target [expr {$tries - 1}]]
+    }
+    # a macro tap that no sizing brings up to its target takes one more pad and is tried again
+    if {$side eq "above" && $tries > 1 && [llength [dict get $::pads $tap]] < $::pad_limit} {
+      pad_tap $tap 1
+      estimate_parasitics -placement
+      return [trim_tap $tap $side $target [expr {$tries - 1}]]
+    }
+    set best $original
+  }
+  size_and_measure $tap $pad {*}$best $pins
+  return [list {*}$best [latest $pins]]
+}
+proc trim_captures {} {
+  foreach tap [lsort $::lane_taps] {
+    dict set ::trims $tap [trim_tap $tap below $::goal]
+  }
+}
+proc trim_macros {} {
+  foreach tap [lsort $::macro_taps] {
+    set lead [expr {[string match *_palettes $tap] ? $::palette_lead : $::sram_lead}]
+    set target [expr {max([earliest [capture_pins $tap]] - $lead, $::goal - $::macro_skew_budget)}]
+    dict set ::targets $tap $target
+    dict set ::trims $tap [trim_tap $tap above $target]
+  }
+}
+set trims {}
+if {$share_capture_path} {
+  # the capture taps trimmed, the bank taps padded behind the shared point and trimmed
+  if {$trim_taps} { trim_captures }
+  pad_rounds $macro_taps
+  if {$trim_taps} { trim_macros }
+  detailed_placement
+  estimate_parasitics -placement
+} elseif {$trim_taps} {
+  trim_captures
+  trim_macros
+  detailed_placement
+  estimate_parasitics -placement
 }
 set pad_cells [concat {*}[dict values $pads]]
 set_dont_touch [concat [lmap inst $trunk_cells { $inst getName }] $pad_cells]
 set balanced [clock seconds]
 clock_summary $summary "balanced taps" slow
 foreach tap [lsort [dict keys $tap_pins]] {
-  puts $summary [format "  %-26s %4d sinks, %2d pads, arrivals %.3f to %.3f ns, target %.3f ns" $tap \
+  puts $summary [format "  %-26s %4d sinks, %2d pads, arrivals %.3f to %.3f ns, target %.3f ns%s" $tap \
     [llength [dict get $tap_pins $tap]] [llength [dict get $pads $tap]] [earliest [dict get $tap_pins $tap]] \
-    [latest [dict get $tap_pins $tap]] [dict get $targets $tap]]
+    [latest [dict get $tap_pins $tap]] [dict get $targets $tap] \
+    [expr {[dict exists $trims $tap] ? ", trimmed to [lrange [dict get $trims $tap] 0 1]" : ""}]]
 }
 timing_summary $summary "before repair"
 

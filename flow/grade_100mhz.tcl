@@ -15,8 +15,23 @@ set fixed_channel_height 363.0
 # The palettes' read (5.1 ns) needs no more than the base's 0.3 ns, which keeps them from being the
 # earliest sinks.
 set capture_taps 1
-set sram_lead 0.5
+set sram_lead 0.6
 set palette_lead 0.3
+# Pads of sg13g2_buf_4 left each bank up to a whole pad (0.13 ns at sign-off) before its target,
+# and the skew carried it: 0.761 ns in the own check of the first layout (run r11). The taps are
+# trimmed by sizing, and the banks kept no earlier than 0.55 ns before the goal at the clock tree's
+# estimate; the kit's parasitics widened that by about 0.06 to 0.11 ns in the trial layouts.
+set trim_taps 1
+set macro_skew_budget 0.55
+# The banks take their clock behind the capture taps' pads, so that the derates act on the two
+# sides' own paths alone (the bank read path's clock reconvergence credit was 0.106 ns of about
+# 0.24 ns of derate in the first layout).
+set share_capture_path 1
+
+# The flops that capture the banks' read data were placed about 100 um from their pins behind two
+# inverters that repair added (0.13 ns of the bank read path in the first layout): they are set in
+# front of their pins.
+set capture_at_pins 1
 
 # placement's timing goal, 5% of the period
 set wns_goal -0.5

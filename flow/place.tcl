@@ -19,6 +19,44 @@ source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 set second_placement [clock seconds]
 
+# With capture_at_pins (a grade's setting), each flop that takes a bank's read data straight from
+# A_DOUT is set just inside the channel in front of its pin, so that the bank read path carries no
+# wire or buffer of note; legal placement then finds it a site nearby.
+if {$capture_at_pins} {
+  set moved 0
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $bank_name_pattern [$inst getName]]} { lappend banks $inst }
+  }
+  set channel_bottom [tcl::mathfunc::max {*}[lmap inst $banks {
+    expr {[$inst getOrient] eq "MX" ? [microns [[$inst getBBox] yMax]] : -1e9}
+  }]]
+  set channel_top [tcl::mathfunc::min {*}[lmap inst $banks {
+    expr {[$inst getOrient] eq "R0" ? [microns [[$inst getBBox] yMin]] : 1e9}
+  }]]
+  foreach inst $banks {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set below [expr {[microns $y] < ($channel_bottom + $channel_top) / 2.0}]
+      set offset [expr {$pin_keepout + 2 * $row_height}]
+      set target_y [expr {$below ? $channel_bottom + $offset : $channel_top - $offset}]
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set flop [$load getInst]
+        if {[$flop findITerm CLK] eq "NULL" || ![[$flop getMaster] isSequential]} continue
+        $flop setLocation [dbu [microns $x]] [dbu $target_y]
+        incr moved
+      }
+    }
+  }
+  if {$moved != 512} { stage_fail "expected 512 flops on the banks' A_DOUT nets, moved $moved" }
+  detailed_placement
+  puts "capture flops set in front of their A_DOUT pins: $moved"
+}
+
 # a buffer at each switching port, which sign-off asks for
 buffer_ports -inputs -outputs
 

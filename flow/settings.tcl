@@ -111,6 +111,16 @@ set wns_goal -0.57
 set sram_lead 0.3
 set palette_lead 0.3
 set capture_taps 0
+# a grade may trim the capture, bank and palette taps by sizing (flow/cts.tcl)
+set trim_taps 0
+# the taps are held in place, so they are sized no larger than they were made (sg13g2_buf_8)
+set trim_tap_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set macro_skew_budget 10.0
+# a grade may feed each bank tap from its channel's capture tap input (flow/cts.tcl)
+set share_capture_path 0
+# a grade may set the flops on the banks' A_DOUT nets in front of their pins (flow/place.tcl)
+set capture_at_pins 0
 
 # routing: any overflow of global route stops the stage, unless a grade allows edges over the
 # adjusted capacity that still have free tracks
