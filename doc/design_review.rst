@@ -298,3 +298,29 @@ slot rule of case E1 is the one that the ECO 1 patch implements.
      - Both statements corrected in the section Timers and epochs. This is a
        document fault of the base, and the RTL already behaved so.
      - ``+test=sweep_race``
+
+100 MHz grade
+-------------
+
+The grade's timing budget (specification, section 100 MHz grade) showed that only the bank read
+misses at 10.0 ns, by 0.05 ns with the base's clock tree, while every macro input path keeps more
+than 6.8 ns. The answer is physical: the capture flops at the A_DOUT pins and a larger lead of the
+banks' clocks within the 0.7 ns of skew. The RTL, the read pipeline and the bench are unchanged,
+so there is no architecture change, and the review that such a change would need was not held.
+The grade's checks are the base's, run on its own netlist and layout.
+
+Two statements of the base's plan do not carry over to the grade, and the specification now says
+so in that section:
+
+* "each SRAM tap arrives 0.3 ns ahead of its earliest capture flop" is the base's setting; at
+  10 ns the banks need about twice that, and the skew then comes from the lead itself, so the
+  capture flops hang off taps of their own timed to the latest lane tap.
+* The bank read budget of 1.09 ns "with the worst skew against it" (section Floorplan and
+  clocking) would be -0.34 ns at 10 ns. The budget that holds is the one with the banks' clock
+  arriving before their capture flops' by a set lead, which the grade's clock tree ensures.
+
+In the first layout of the grade (run r11) the kit's parasitics delayed the leaf trees by about
+0.1 ns more than the clock tree's estimate, while the banks' short paths kept their estimate, so
+the own check measured 0.761 ns of skew where the flow had 0.649 ns. The banks are therefore held
+at most 0.55 ns before the goal at the estimate, which leaves about 0.09 ns of the limit at the
+kit's parasitics.

@@ -3,8 +3,11 @@ pdc_slice integration notes
 
 pdc_slice is delivered as a hard block for the display ASIC's top level, one instance for each of
 the four column slices. It is flat, holds its own twelve SRAMs and power grid, and leaves
-TopMetal2 to the chip. ``make views`` builds the views of both revisions, the base's into
-``build/views/`` and the ECO revision's into ``build/views_eco/``.
+TopMetal2 to the chip. ``make views`` builds the views of both revisions and of the 100 MHz grade:
+the base's into ``build/views/``, the ECO revision's into ``build/views_eco/`` and the grade's into
+``build/views_100mhz/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
+check of each fails unless its DEF, netlist and GDS are byte for byte the files that the
+revision's sign-off configuration names.
 
 Views
 -----
@@ -32,17 +35,23 @@ Views
      - each written with only its corner loaded, from that corner's SPEF and the func constraints
    * - parasitics
      - ``pdc_slice_slow.spef``, ``pdc_slice_typ.spef``, ``pdc_slice_fast.spef``
-     - at sign-off's capacitance for each corner, couplings kept
+     - each corner's own values at sign-off's capacitance, under ``*C_UNIT 1 PF``, couplings kept
    * - constraints
      - ``pdc_slice.sdc`` (func), ``pdc_slice_shift.sdc`` (shift)
      - propagated clocks and port budgets written out, no other file sourced
 
 The parasitics are extracted once, as in sign-off, with the kit's extraction rules and the cut
 resistances of its technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
-2.2 ohm). The values are nominal in all three files. The corner is set in the header alone, by
-``*C_UNIT 1.12 PF`` (slow), ``*C_UNIT 1 PF`` (typical) and ``*C_UNIT 0.88 PF`` (fast), so a tool
-that reads the SPEF must honour its capacitance unit. Each timing model is timed at these
-parasitics, so its arcs stand at the same RC as sign-off's corner.
+2.2 ohm). Each corner's file carries that extraction's capacitances scaled by sign-off's factor
+for the corner (1.12 slow, 1 typical, 0.88 fast), every value written in picofarads under
+``*C_UNIT 1 PF``; resistances and names are the extraction's. The views check compares the three
+files' totals and every net's value against those ratios. Each timing model is timed at these
+parasitics, so its arcs stand at the same RC as sign-off's corner. (In release 1.0 the three
+files held the nominal values and set the corner by the header's unit alone, ``*C_UNIT 1.12 PF``
+and ``0.88 PF``, which a reader that takes the unit as one would time at typical.)
+
+The GDS is written with its time fields zero, so one DEF always gives the same GDS bytes, and the
+sha256 of each view identifies the signed-off files (section Release files).
 
 Both SDC files are complete in themselves. They hold the clocks with propagated latency, the
 case analysis of the mode, derates, loads, drivers, the crossing and reset exceptions, and every
@@ -89,6 +98,14 @@ grid serve either. Only the timing views and the netlist differ.
 
 The ring software of the ECO revision reads the flags in STATUS and clears them by writing 1 to
 bit ``[16+c]``. A base slice reads 0 there and ignores the write, so one driver serves both.
+
+The 100 MHz grade (``pdc_slice_100mhz``) is a new implementation of the base revision's function
+with the core clock at 10.0 ns, for the 1.6 GS/s acquisition variant. It has the base's outline
+and pins, checked by ``make check-lef-grade`` (outline, and every pin's name, direction, layer and
+shapes), and the base's power grid, so the chip's floorplan and TopMetal2 grid take either grade
+unchanged. Its netlist, routing, clock tree and timing views are its own, and it has neither ECO.
+What differs for integration is the clock (section Clock) and the timing views; the port budgets
+in nanoseconds are the base's.
 
 Placement and pins
 ------------------

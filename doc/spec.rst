@@ -1189,3 +1189,85 @@ scripts are those of a6b3ea4 and whose final DEF is byte-identical to the one si
 r08. From that commit on, the base's RTL, constraints and layout scripts change only with a
 reason from a report, a review or a failing test, because the ECOs are scripts on that database
 and are only valid on it. ECO 1 starts from that database and ECO 2 from ECO 1's routed database.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade (level ``pdc_slice_100mhz``) is a second implementation of the base revision's
+function for the scope's 1.6 GS/s acquisition variant, whose core clock is that acquisition clock
+divided by 16: 10.0 ns. Its RTL, bench and testbench are the base's, unchanged; the two ECOs are
+not in it. It is laid out in the base's outline with the base's pins (names, layers, positions),
+so that the chip's floorplan and TopMetal2 grid take either grade. Everything else in the limits
+stays: the ring clock, the shift mode, the uncertainties, the slow corner with 5% OCV, the port
+budgets in nanoseconds, insertion delay at most 3.0 ns and skew within 0.7 ns, the layers, the
+IR drop and the sweep and frame goals in cycles.
+
+Timing budget at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of every macro path was derived before any layout of the grade, from the kit's
+Liberty and from the base's routed layout timed at 10 ns with its sign-off parasitics
+(``scripts/macro_paths.tcl``, run r11). The bank's clock-to-A_DOUT is 8.99 to 9.29 ns at the slow
+corner over the Liberty's clock slews and loads, 9.02 ns at the 0.08 ns clock slew and 0.008 pF of
+the layout, 9.47 ns with the 5% late derate. The capture flop (``sg13g2_sdfrbpq``) needs 0.33 ns
+of setup, and the uncertainty is 0.34 ns.
+
+.. list-table:: Macro paths at 10 ns
+   :header-rows: 1
+
+   * - path
+     - derivation at the slow corner
+     - base layout at 10 ns (setup, hold)
+   * - bank read data out
+     - 10.0 - 9.47 - 0.33 - 0.34 = -0.14 ns before the wire and cells to the flop, plus the lead
+       of the capture flops' clock over the bank's, less the derates on the two clock paths
+     - -0.050 ns, +2.886 ns
+   * - bank address, write data, enables in
+     - 10.0 less the launch's clock-to-output and logic, the Liberty's setup (negative) and
+       0.34 ns, less the lead of the bank's clock
+     - +8.104, +7.993, +7.434 ns; hold +0.153 ns or more
+   * - bank bit mask
+     - tied high, no path
+     - none
+   * - palette read data out
+     - 10.0 - 5.1 x 1.05 - 0.33 - 0.34 ns, less the logic after it
+     - +2.062 ns, +1.596 ns
+   * - palette address, write data, enables in
+     - as for the banks
+     - +8.306, +7.480, +6.812 ns; hold +0.161 ns or more
+   * - from the bank capture flops on
+     - the lanes' first stage
+     - +2.199 ns, +0.130 ns
+
+Only the bank read misses: by 0.05 ns with the base's clock tree, whose banks lead their capture
+flops by 0.3 ns and whose flops sit about 100 um from the pins behind two inverters. Every input
+path has more than 6.8 ns of setup slack to give, and an earlier SRAM clock only eases the hold at
+the SRAM inputs. The read therefore closes physically, and the RTL stays as it is:
+
+* the flops that capture the banks' read data are placed in front of their A_DOUT pins;
+* the banks' clock pins lead those flops by more than the base's 0.3 ns, taken from the 0.7 ns
+  of skew: the capture flops hang off taps of their own, timed to the latest lane tap, so that
+  the lead sets the skew, and each bank tap takes its clock behind its channel's capture tap's
+  pads, so that the derates act only on what follows that point;
+* the skew stays within the limit with a margin for the kit's parasitics, which delay the leaf
+  trees more than the clock tree's own estimate does: the banks are kept no earlier than 0.55 ns
+  before the latest lane tap at that estimate, and every tap is trimmed by sizing to its target.
+
+The lead that the skew leaves is thus 0.53 to 0.61 ns at the kit's parasitics (run r13), against the 0.3 ns
+that the base's tree gives; the input paths lose the same and keep more than 6.5 ns. No read
+pipeline change was needed, so the specification's rules on the read pipeline (a decay word
+written back at most five cycles after its read issues, the write-back-to-read-data merge as one
+loop) hold unchanged, and so do the sweep and frame figures in cycles.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade runs the base's stages and scripts with ``GRADE=100mhz``: its functional constraints
+(``constraints/100mhz/pdc_slice_func.sdc``, the base's with the core period at 10.0 ns; shift is
+the base's file) and its settings (``flow/grade_100mhz.tcl``), read after the base's, in folders of
+its own (``build/pdc_slice_100mhz``, ``build/flow_100mhz``, ``build/backend_100mhz``). The
+settings hold the base's outline and channel fixed, and name each difference of the clock tree
+and placement above with the report that gave its reason. Global route of the grade may go on
+where its only overflow is over the adjusted capacity of edges that the router states still have
+free tracks; the detailed route's markers judge those. ``make check-lef-grade`` compares the
+grade's abstract with the base's, outline and every pin, and fails on a pin moved by one site.
