@@ -20,10 +20,10 @@ include tools/flow.mk
 -include tools/eco.mk
 
 .PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco ci signoff signoff-run signoff-spef feeds views eco-sources \
-  views-eco signoff-spef-eco signoff-inputs-check
+  views-eco signoff-spef-eco signoff-inputs-check check-release-files
 
 help:
-	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 views views-eco ci signoff"
+	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 grade views views-eco views-grade ci signoff"
 
 # protocol models, outside CI
 model:
@@ -52,8 +52,12 @@ ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 # Whole sign-off from a clean checkout: the base and both ECOs to GDS, the command on the base and on
 # the ECO revision side by side, ECO 1's frozen figures against the base, then the project's own
 # checks on both revisions and the hand-off views of both.
-# It ends by showing that the databases still hold what the sign-off runs read.
-signoff: gds eco1 eco2 signoff-run signoff-spef signoff-spef-eco own-checks own-checks-eco views signoff-inputs-check
+# The grade follows: its layout, its sign-off after the other two (two runs at once fill the
+# memory), its own checks and views. It ends by showing that the databases still hold what the
+# sign-off runs read, and that the base's and the ECO revision's DEF, netlist and GDS are byte for
+# byte those of release 1.0.1 (runs/release_1.0.1.sha256).
+signoff: gds eco1 eco2 grade signoff-run signoff-grade signoff-spef signoff-spef-eco signoff-spef-grade \
+  own-checks own-checks-eco views own-checks-grade signoff-inputs-check check-release-files
 
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(ECO1_CONFIG)
@@ -72,8 +76,14 @@ signoff-run:
 
 # the files that the sign-off runs read, unchanged at the end of make signoff
 signoff-inputs-check:
-	sha256sum -c $(SIGNOFF_INPUTS)
+	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) | cmp - $(SIGNOFF_GRADE_INPUTS)
+
+# release 1.0's two revisions rebuild byte for byte: the files of release 1.0.1's record
+RELEASE_FILES := runs/release_1.0.1.sha256
+check-release-files:
+	$(PYTHON_EXE) scripts/signoff_inputs.py --check $(RELEASE_FILES)
 
 # IR drop is fed where the chip's TopMetal2 straps (151.2 um apart for each net) cross the block's pins
 feeds: views-base
