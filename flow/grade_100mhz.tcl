@@ -8,6 +8,10 @@ set unit_period 10.0
 # so that the grade takes the same place in the chip and the same pins.
 set fixed_core_size {3986.40 2661.12}
 set fixed_channel_height 363.0
+# The pin placer orders the pins of each edge by the netlist, which differs from the base's, so the
+# first layout's pins moved (the LEF comparison with the base failed on 181 pins, run r13): every
+# signal pin is placed where the base's abstract has it.
+set fixed_pins flow/grade_100mhz_pins.tcl
 
 # The bank read is the wall at 10 ns (the specification's 100 MHz grade section): the banks' clock
 # pins lead the flops that capture their read data by 0.5 ns instead of 0.3 ns, and those flops hang

@@ -121,6 +121,8 @@ set macro_skew_budget 10.0
 set share_capture_path 0
 # a grade may set the flops on the banks' A_DOUT nets in front of their pins (flow/place.tcl)
 set capture_at_pins 0
+# a grade may place every signal pin from a file of place_pin commands (flow/pins.tcl)
+set fixed_pins ""
 
 # routing: any overflow of global route stops the stage, unless a grade allows edges over the
 # adjusted capacity that still have free tracks
