@@ -30,7 +30,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/load.tcl
 else
 CONSTRAINTS := $(sort $(wildcard constraints/$(GRADE)/*.sdc)) constraints/pdc_slice_shift.sdc constraints/pdc_slice_crossings.sdc
-SETTINGS := flow/settings.tcl flow/load.tcl flow/grade_$(GRADE).tcl
+SETTINGS := flow/settings.tcl flow/load.tcl flow/grade_$(GRADE).tcl $(wildcard flow/grade_$(GRADE)_*.tcl)
 endif
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
