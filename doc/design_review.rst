@@ -322,5 +322,6 @@ so in that section:
 In the first layout of the grade (run r11) the kit's parasitics delayed the leaf trees by about
 0.1 ns more than the clock tree's estimate, while the banks' short paths kept their estimate, so
 the own check measured 0.761 ns of skew where the flow had 0.649 ns. The banks are therefore held
-at most 0.55 ns before the goal at the estimate, which leaves about 0.09 ns of the limit at the
-kit's parasitics.
+at most 0.55 ns before the goal at the estimate, the taps trimmed by sizing, and the capture flops
+placed at their pins; in run r13 the own check measured 0.653 ns of skew (0.047 ns inside the
+limit) with the bank read path at +0.268 ns. Both margins are thin, and the README lists them.
