@@ -274,6 +274,17 @@ offset, so the spine must not take it again. The SRAM clock pins and the inner r
 talk to the neighbours, so neither the earliest nor the latest sink sets the spine. The ring's
 neighbours balance against ring_clk's mean in the same way (0.60 ns at the slow corner).
 
+The 100 MHz grade has a clock tree of its own, built by the same scripts with the settings of its
+specification section: the banks lead the flops that capture their read data by 0.55 to 0.56 ns
+(0.3 ns in the base), and those flops hang off taps of their own. From the own clock check on the
+routed grade with the parasitics of its sign-off run (run r13), at the slow corner: earliest sink
+2.101 ns (a bank clock pin), mean over the registers without the SRAMs 2.674 ns, latest 2.754 ns,
+skew 0.653 ns; the 246 port registers arrive from 2.562 to 2.698 ns, mean 2.633 ns. At the typical
+corner the register mean is 1.723 ns and at the fast corner 1.189 ns. Both modes give the same
+arrivals. A chip that uses the grade balances its spine against 2.674 ns at the slow corner (1.723
+ns typical, 1.189 ns fast), 0.094 ns after the base's 2.580 ns; the port budgets count from that
+mean as in the base.
+
 The ECO revision keeps the clock tree and adds twelve flops to existing leaves. Its mean arrival
 over the registers at the slow corner is 2.600 ns (sign-off, run r10), 0.02 ns after the base's,
 with the latest sink at 2.718 ns and a skew of 0.597 ns over every sink (own check, run r10). A
@@ -314,3 +325,60 @@ Scan shift runs at 20 MHz with scan_mode and scan_en high. scan_mode holds both 
 synchronizers released and the SRAM enables off. There are nine chains: scan_in[0] to [7] on
 clk with 1,083 flops each and scan_in[8] on ring_clk with 161 flops, each ending at the
 scan_out of the same index. The SRAMs are not on the chains and have their BIST pins tied off.
+
+Release files
+-------------
+
+The sha256 of every view, as ``make views`` writes them into each folder's ``SHA256SUMS``. Those of
+the base and the ECO revision are release 1.0.1's (run r12, a clean checkout of 0e8924c); those of
+the grade are release 1.1's, from the views of the layout that run r13 signed off (byte for byte
+the same DEF, netlist and GDS). Two builds of the views from one database give the same files.
+
+Base (``build/views``)::
+
+  897770d506c54fbc0b8e6fb966c89a380a36f4a2fec1813b6ce30c1cedd38f80  pdc_slice.def
+  cac6998ad2584580e9f7266d5996eeab0e8dae7f08d4f0a5083fec1c4c7e1bbb  pdc_slice.gds
+  a7f568ada2e6bea4be2fe9a87436ce7b33f0f11fe9039e64d9b798db35a2cc38  pdc_slice.lef
+  1e090304cc6a15c5c34559abdd7942f1dcca475035c402fd2a2aeea984be3781  pdc_slice.sdc
+  735b0748c00a053d9fbdf9692e111349b0498c919330b8450c87fbee11a686de  pdc_slice.v
+  16bd17dc64524746578f51351bac4d040fa031af51b3e763c034862a28061e04  pdc_slice_fast.lib
+  36c9deae15f68a929a41ad577760eb1b5326f0a16d13d715ac9fd2990f3ad158  pdc_slice_fast.spef
+  55ad71818da68edd0f9f64b7254c0a3f24e9134c2eb9c1a0f220a790e8f72de9  pdc_slice_func_model.sdc
+  c8a0d1e8a3869a381102deb4d486f4da80637fbf732e3042109ae2dccd5b12a7  pdc_slice_shift.sdc
+  e0e4268d81b9acfcb9af9a38d20730eaa52fc853fce04d7cf737be67269ad17f  pdc_slice_slow.lib
+  f14dc1032193b709b2d5e25b696dd5a36203b3fdc25618aa26fdb650994f99ec  pdc_slice_slow.spef
+  6ac7cb26911ce0d0cfcf54aa6a0e0781912114cb1421e62440d6cde1aa15909d  pdc_slice_typ.lib
+  918f5466e40f2f018df9b62709fb2cd92740a7e311458637520b652711a7f131  pdc_slice_typ.spef
+
+ECO revision (``build/views_eco``)::
+
+  6c584978bbbe776e7b618f731a6e485e50cef9bec4c572c5ec39f5af8098c354  pdc_slice.def
+  86e971efb0b6fbb597ce4ed0136ae05e1c271b2c6aed5dbf13ed2b30fb81e357  pdc_slice.gds
+  174f0c6059459b85063050d8d5a01807b7e1de830ee6c87ad0291c1fde0af277  pdc_slice.lef
+  1e090304cc6a15c5c34559abdd7942f1dcca475035c402fd2a2aeea984be3781  pdc_slice.sdc
+  e64658eeb35c6d06419244fdb48f6481398f38bbc8d335a40d69b637f3e04822  pdc_slice.v
+  797f45cc2e45c4f10fbbffd2b9ccb0e9eaac9210717aac61ae2667ace7154dbc  pdc_slice_fast.lib
+  5f0546307113c357cd60433b2fc3ae562656da95e63c7eba5f64784df1ea43e5  pdc_slice_fast.spef
+  55ad71818da68edd0f9f64b7254c0a3f24e9134c2eb9c1a0f220a790e8f72de9  pdc_slice_func_model.sdc
+  c8a0d1e8a3869a381102deb4d486f4da80637fbf732e3042109ae2dccd5b12a7  pdc_slice_shift.sdc
+  d1b696f28c6fe3ee5d576956d9f8915b243f4d5ad90ef143d88406161dab8bbe  pdc_slice_slow.lib
+  fd5c5c1412e70bf66a989f12b1e6e0388289a49c68cbcc9fa698c64591661f70  pdc_slice_slow.spef
+  48dda8e3d22e7eb049fd4a64265e5440e530ea7f3424c9b14a580715759a4d7e  pdc_slice_typ.lib
+  cd950e0354f8752e154c8ca0f12024f01199219d7466459ddde59305209e6744  pdc_slice_typ.spef
+
+100 MHz grade (``build/views_100mhz``)::
+
+  13de6a1e3503e24f03e158051bcbbd53aab92e48784318781cc493f3f9dfd917  pdc_slice.def
+  95f39183a750647231183bce1ad0ec3be993005cd8b8000bbac109cff5ef592f  pdc_slice.gds
+  f1f12274c4d0d4796a01536faf121b5c18381aab6368e8846ce50254b2333a03  pdc_slice.lef
+  2635b12e4209cf03b51a4c3f6975c62bc5ae256f26c8f9fb57d62327f63111b6  pdc_slice.sdc
+  292c92d5463559de5abfd9a6224178320d1cb5d781e222bf0b080d7c7cdfd250  pdc_slice.v
+  dccc45751fd4f0692eb37ebda94ec3a247a28a20244fb371515f4b568e8f05ac  pdc_slice_fast.lib
+  4612be579153b036af2ae892b5c47a2a0154e97da70660b4d4d1bc7cc8c81350  pdc_slice_fast.spef
+  53b35c04a009df417d4bcda6a88c676734844de14385db3ea596cb2351c64c46  pdc_slice_func_model.sdc
+  32ee32375aaf337cd6861ad7f292d219c394350f6f8a5ea14a3ec05f9c4583a6  pdc_slice_shift.sdc
+  6bd42e683b3b8dece82aa3a20489cdd1b607ea3517292034acae690d58ae4c19  pdc_slice_slow.lib
+  141a37b23b83c2f63d74b5fd5d67b909f21a4b4f80962d0bfbcc79d2a7f09d4c  pdc_slice_slow.spef
+  808ed48a254990a8044bb8af383dfca89e185df07aeab80928abf9885fb638d5  pdc_slice_typ.lib
+  cef0ba94d06c60b0d5c4401dd6581da4d3d3e778b98946b406ee14d3c451c2a0  pdc_slice_typ.spef
+
