@@ -44,3 +44,9 @@ set wns_goal -0.5
 # southeast corner of palette 0, where the router states that free tracks remain; detailed routing
 # and its markers judge it (run record r11).
 set allow_overflow_with_free_tracks 1
+
+# Sign-off of the first layout with the base's pins (run r13) found palette 3's A_DIN[19] at
+# 0.633 ns of slew against 0.5952 ns: a delay cell drove 0.07 pF of wire, which the flow's own
+# extraction (the platform's cut resistances, nominal capacitance) had under the limit. SRAM inputs
+# within 10% of the limit at the kit's RC get a buffer beside the pin.
+set macro_slew_margin 0.10

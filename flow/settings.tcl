@@ -127,6 +127,12 @@ set fixed_pins ""
 # routing: any overflow of global route stops the stage, unless a grade allows edges over the
 # adjusted capacity that still have free tracks
 set allow_overflow_with_free_tracks 0
+# a grade may buffer SRAM inputs whose slew at the kit's RC comes near the SRAMs' limit
+# (flow/macro_slew.tcl, after the route stage's rounds); 0 turns the round off
+set macro_slew_margin 0
+set macro_slew_limit 0.5952
+set macro_slew_buffer sg13g2_buf_4
+set kit_rc_rules $kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # A speed grade reads its own settings after these, from flow/grade_<name>.tcl, where it names its
 # constraints and every setting that differs from the base's.
