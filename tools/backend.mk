@@ -33,6 +33,13 @@ define fast_hold
 	  || { tail -40 $(BACKEND_BUILD)/$(1)_hold_fast.log; rm -f $@; exit 1; }
 endef
 
+# a grade's slew round at the SRAM inputs on the kit's RC, then the fast corner's hold round again
+define macro_slew
+	$(PNR) -log $(BACKEND_BUILD)/route_slew.log flow/macro_slew.tcl > /dev/null \
+	  || { tail -40 $(BACKEND_BUILD)/route_slew.log; rm -f $@; exit 1; }
+	$(call fast_hold,route)
+endef
+
 # clock tree, timing repair and legal placement
 $(BACKEND_BUILD)/cts.sum: $(DB_DIR)/place.odb FORCE
 	$(call content_sum,$(DB_DIR)/place.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/cts.tcl flow/hold_fast.tcl,$(LAYPNR) -version)
@@ -46,11 +53,12 @@ $(DB_DIR)/cts.def: $(DB_DIR)/cts.odb
 
 # global route, repair, antennas, fill and detailed route; the script sets its own thread count
 $(BACKEND_BUILD)/route.sum: $(DB_DIR)/cts.odb FORCE
-	$(call content_sum,$(DB_DIR)/cts.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/route.tcl flow/hold_fast.tcl,$(LAYPNR) -version)
+	$(call content_sum,$(DB_DIR)/cts.odb $(CONSTRAINTS) $(BACKEND_SETTINGS) flow/route.tcl flow/hold_fast.tcl $(if $(GRADE),flow/macro_slew.tcl),$(LAYPNR) -version)
 
 $(DB_DIR)/route.odb: $(BACKEND_BUILD)/route.sum
 	$(PNR) -log $(BACKEND_BUILD)/route.log flow/route.tcl > /dev/null || { tail -40 $(BACKEND_BUILD)/route.log; exit 1; }
 	$(call fast_hold,route)
+	$(if $(GRADE),$(call macro_slew))
 	@cat $(STAGE_REPORT_DIR)/route_summary.txt
 	$(call corner_reports,route)
 
