@@ -1269,5 +1269,11 @@ its own (``build/pdc_slice_100mhz``, ``build/flow_100mhz``, ``build/backend_100m
 settings hold the base's outline and channel fixed, and name each difference of the clock tree
 and placement above with the report that gave its reason. Global route of the grade may go on
 where its only overflow is over the adjusted capacity of edges that the router states still have
-free tracks; the detailed route's markers judge those. ``make check-lef-grade`` compares the
-grade's abstract with the base's, outline and every pin, and fails on a pin moved by one site.
+free tracks; the detailed route's markers judge those. The grade places every signal pin where
+the base's abstract has it (``flow/grade_100mhz_pins.tcl``, written by ``scripts/pin_places.py``),
+since the pin placer orders pins by the netlist. After its route stage the grade buffers any SRAM
+data, address or enable input whose slew, measured with the kit's cut resistances and taken 1.12
+times as sign-off's slow corner does, comes within 10% of the SRAMs' 0.5952 ns limit
+(``flow/macro_slew.tcl``), and repeats the fast corner's hold round. ``make check-lef-grade``
+compares the grade's abstract with the base's, outline and every pin, and fails on a pin moved by
+one site. The constraints set no limit on clock slew, so no clock slew check applies.

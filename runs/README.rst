@@ -127,6 +127,26 @@ derates and the specification's uncertainty.
      -
      - 0 (router)
      - 1,033,880
+   * - r11
+     - 0e8924c (first layout), 0bf241c (trial a6)
+     - 100 MHz grade: budget on the base at 10 ns (bank read -0.050); first layout to GDS, sign-off
+       stopped in DRC, own clock check FAIL (skew 0.761); five clock tree trials
+     - +0.185 (first layout, sign-off parasitics)
+     - 0
+     - +0.125
+     - 1 (over the adjusted capacity, free tracks)
+     - 0 (router)
+     - 924,453 (placed, first layout)
+   * - r12
+     - 0e8924c
+     - release 1.0.1: ``make signoff`` from a clean checkout, base and ECO revision SIGNOFF PASS,
+       own checks and views of both pass, files unchanged at the end
+     - +1.378 / +1.013
+     - 0
+     - +0.107 / +0.107
+     -
+     - 0 (router)
+     - 1,030,498 / 1,033,883
 
 runs/signoff.csv holds the recorded figures of the base (r08) and of the ECO revision (r10),
 which the sign-off command compares with each later run and which its release runs require.
