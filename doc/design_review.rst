@@ -323,5 +323,12 @@ In the first layout of the grade (run r11) the kit's parasitics delayed the leaf
 0.1 ns more than the clock tree's estimate, while the banks' short paths kept their estimate, so
 the own check measured 0.761 ns of skew where the flow had 0.649 ns. The banks are therefore held
 at most 0.55 ns before the goal at the estimate, the taps trimmed by sizing, and the capture flops
-placed at their pins; in run r13 the own check measured 0.653 ns of skew (0.047 ns inside the
-limit) with the bank read path at +0.268 ns. Both margins are thin, and the README lists them.
+placed at their pins; with the parasitics of run r14 the own check measured 0.653 ns of skew
+(0.047 ns inside the limit) with the bank read path at +0.268 ns. Both margins are thin, and the
+README lists them.
+
+The grade's pins first followed its own netlist, since the pin placer orders them by it; the
+LEF comparison with the base caught 181 moved pins (run r13), and the grade now places every pin
+from the base's abstract. Its first sign-off with those pins found one SRAM input over the SRAMs'
+slew limit at the kit's RC (run r13), which the route stage's own extraction had not seen; a slew
+round on the kit's RC now follows the route stage.

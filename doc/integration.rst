@@ -277,7 +277,7 @@ neighbours balance against ring_clk's mean in the same way (0.60 ns at the slow 
 The 100 MHz grade has a clock tree of its own, built by the same scripts with the settings of its
 specification section: the banks lead the flops that capture their read data by 0.55 to 0.56 ns
 (0.3 ns in the base), and those flops hang off taps of their own. From the own clock check on the
-routed grade with the parasitics of its sign-off run (run r13), at the slow corner: earliest sink
+routed grade with the parasitics of its sign-off run (run r14), at the slow corner: earliest sink
 2.101 ns (a bank clock pin), mean over the registers without the SRAMs 2.674 ns, latest 2.754 ns,
 skew 0.653 ns; the 246 port registers arrive from 2.562 to 2.698 ns, mean 2.633 ns. At the typical
 corner the register mean is 1.723 ns and at the fast corner 1.189 ns. Both modes give the same
@@ -331,7 +331,7 @@ Release files
 
 The sha256 of every view, as ``make views`` writes them into each folder's ``SHA256SUMS``. Those of
 the base and the ECO revision are release 1.0.1's (run r12, a clean checkout of 0e8924c); those of
-the grade are release 1.1's, from the views of the layout that run r13 signed off (byte for byte
+the grade are release 1.1's, from the views of the layout that run r14 signed off (byte for byte
 the same DEF, netlist and GDS). Two builds of the views from one database give the same files.
 
 Base (``build/views``)::
@@ -368,17 +368,16 @@ ECO revision (``build/views_eco``)::
 
 100 MHz grade (``build/views_100mhz``)::
 
-  13de6a1e3503e24f03e158051bcbbd53aab92e48784318781cc493f3f9dfd917  pdc_slice.def
-  95f39183a750647231183bce1ad0ec3be993005cd8b8000bbac109cff5ef592f  pdc_slice.gds
+  e8c65069799f67312d370eb9aed9093d86a6c4bcfa67932f598ee451965f3ce7  pdc_slice.def
+  f46814e1911a2fd6021b9711eb11f3253bc6371296c3e0338ee352859aa36710  pdc_slice.gds
   f1f12274c4d0d4796a01536faf121b5c18381aab6368e8846ce50254b2333a03  pdc_slice.lef
   2635b12e4209cf03b51a4c3f6975c62bc5ae256f26c8f9fb57d62327f63111b6  pdc_slice.sdc
-  292c92d5463559de5abfd9a6224178320d1cb5d781e222bf0b080d7c7cdfd250  pdc_slice.v
+  f2a5a3497521f7ca52e7015088c48b2c7a0edb4d606ba37cc6b8b732d48ae8d9  pdc_slice.v
   dccc45751fd4f0692eb37ebda94ec3a247a28a20244fb371515f4b568e8f05ac  pdc_slice_fast.lib
-  4612be579153b036af2ae892b5c47a2a0154e97da70660b4d4d1bc7cc8c81350  pdc_slice_fast.spef
+  0dff4ba0ce000705ad1d31373e118a0acbae5125a19acba3ff52ec6c52e39928  pdc_slice_fast.spef
   53b35c04a009df417d4bcda6a88c676734844de14385db3ea596cb2351c64c46  pdc_slice_func_model.sdc
   32ee32375aaf337cd6861ad7f292d219c394350f6f8a5ea14a3ec05f9c4583a6  pdc_slice_shift.sdc
   6bd42e683b3b8dece82aa3a20489cdd1b607ea3517292034acae690d58ae4c19  pdc_slice_slow.lib
-  141a37b23b83c2f63d74b5fd5d67b909f21a4b4f80962d0bfbcc79d2a7f09d4c  pdc_slice_slow.spef
+  4fb5f9012b62c4e9396bd9743894ae6b2a60e501506d45f98b6a7a9e534577af  pdc_slice_slow.spef
   808ed48a254990a8044bb8af383dfca89e185df07aeab80928abf9885fb638d5  pdc_slice_typ.lib
-  cef0ba94d06c60b0d5c4401dd6581da4d3d3e778b98946b406ee14d3c451c2a0  pdc_slice_typ.spef
-
+  d669c173faece5db6ff5a85e18d2b462855f048bf3214f1fd3d6b22f1953edd6  pdc_slice_typ.spef

@@ -1253,7 +1253,7 @@ the SRAM inputs. The read therefore closes physically, and the RTL stays as it i
   trees more than the clock tree's own estimate does: the banks are kept no earlier than 0.55 ns
   before the latest lane tap at that estimate, and every tap is trimmed by sizing to its target.
 
-The lead that the skew leaves is thus 0.55 to 0.56 ns at sign-off's parasitics (run r13), against the 0.3 ns
+The lead that the skew leaves is thus 0.55 to 0.56 ns at sign-off's parasitics (runs r13 and r14), against the 0.3 ns
 that the base's tree gives; the input paths lose the same and keep more than 6.5 ns. No read
 pipeline change was needed, so the specification's rules on the read pipeline (a decay word
 written back at most five cycles after its read issues, the write-back-to-read-data merge as one
