@@ -147,6 +147,25 @@ derates and the specification's uncertainty.
      -
      - 0 (router)
      - 1,030,498 / 1,033,883
+   * - r13
+     - 0bf241c (own checks), 1b8992d (sign-off)
+     - 100 MHz grade: LEF comparison failed on 181 pins, fixed by the base's pin places; sign-off
+       stopped after one SRAM input over its slew limit (0.633 ns against 0.5952 ns)
+     - +0.268
+     - 0
+     - +0.126
+     - 1 (over the adjusted capacity, free tracks)
+     - 0 (router)
+     -
+   * - r14
+     - 9f88b9c
+     - 100 MHz grade: whole sign-off, every check passed but the record (no row yet); own checks pass
+     - +0.268 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 1 (over the adjusted capacity, free tracks)
+     - 0 (router), DRC clean
+     - 1,032,300
 
 runs/signoff.csv holds the recorded figures of the base (r08) and of the ECO revision (r10),
 which the sign-off command compares with each later run and which its release runs require.
