@@ -111,4 +111,5 @@ resistances, capacitance x1.12 at the slow corner, as sign-off extracts): the ow
      - +0.226
      - kept (commit 0bf241c); hold +0.122, all setup +0.226
 
-The grade's sign-off of a6's layout is run r13.
+a6's own checks (run r13) found its pins moved against the base's; the layout with the base's pins
+is in runs r13 and r14.
