@@ -159,7 +159,8 @@ derates and the specification's uncertainty.
      -
    * - r14
      - 9f88b9c
-     - 100 MHz grade: whole sign-off, every check passed but the record (no row yet); own checks pass
+     - 100 MHz grade: whole sign-off, every check passed but the record (no row yet); the --record
+       run on the same clone SIGNOFF PASS; own checks pass
      - +0.268 (sign-off)
      - 0
      - +0.126 (sign-off)
@@ -167,5 +168,6 @@ derates and the specification's uncertainty.
      - 0 (router), DRC clean
      - 1,032,300
 
-runs/signoff.csv holds the recorded figures of the base (r08) and of the ECO revision (r10),
+runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10) and of
+the 100 MHz grade (r14),
 which the sign-off command compares with each later run and which its release runs require.

@@ -1,5 +1,5 @@
-r14: the 100 MHz grade's whole sign-off from a clean checkout
-=============================================================
+r14: the 100 MHz grade's whole sign-off from a clean checkout, SIGNOFF PASS
+==========================================================================
 
 A clean clone of 9f88b9c, beside the locked files and with an empty HOME (``env -i``), ran
 ``make grade`` (22:32 to 22:34, 2 minutes) and ``make signoff-grade SIGNOFF_CORES=8`` (22:34 to
@@ -77,5 +77,14 @@ broken nodes passed too.
 Record run
 ----------
 
-``make signoff-grade SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on the same clone started at 00:08.
-Its outcome is added here when it has ended.
+``make signoff-grade SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on the same clone, 00:08 to 01:40
+(92 minutes), wrote the grade's fifteen figures into runs/signoff.csv (committed with this
+record) and ended::
+
+  PASS  drc          3 of 3 items passed
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pdc_slice_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures as the first run (setup +0.268483 ns, hold +0.126125 ns, 60.98 mW), and IR
+drop 0.080% (0.955 mV). The grade has no ``--release`` run.

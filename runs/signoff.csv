@@ -14,6 +14,21 @@ pdc_slice,setup_slack_ns,1.37754
 pdc_slice,synth_cells,40901
 pdc_slice,timed_endpoints,44255
 pdc_slice,wire_length_um,3.57558e+06
+pdc_slice_100mhz,bench_frame_cycles,32768
+pdc_slice_100mhz,bench_sweep_cycles,4100
+pdc_slice_100mhz,cell_area_um2,1.03227e+06
+pdc_slice_100mhz,core_area_um2,1.06083e+07
+pdc_slice_100mhz,die_area_um2,1.08982e+07
+pdc_slice_100mhz,excepted_endpoints,352
+pdc_slice_100mhz,exceptions,18
+pdc_slice_100mhz,hold_slack_ns,0.126125
+pdc_slice_100mhz,max_delays_ns,60
+pdc_slice_100mhz,period_ns,10
+pdc_slice_100mhz,power_mw,60.9838
+pdc_slice_100mhz,setup_slack_ns,0.268483
+pdc_slice_100mhz,synth_cells,40875
+pdc_slice_100mhz,timed_endpoints,44255
+pdc_slice_100mhz,wire_length_um,3.48117e+06
 pdc_slice_eco,bench_eco_sweep_cycles,16384
 pdc_slice_eco,bench_frame_cycles,32768
 pdc_slice_eco,bench_sweep_cycles,4100
