@@ -80,10 +80,11 @@ signoff-inputs-check:
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) | cmp - $(SIGNOFF_GRADE_INPUTS)
 
-# release 1.0's two revisions rebuild byte for byte: the files of release 1.0.1's record
-RELEASE_FILES := runs/release_1.0.1.sha256
+# the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
+# ECO revision) and of release 1.1's (the 100 MHz grade)
+RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256
 check-release-files:
-	$(PYTHON_EXE) scripts/signoff_inputs.py --check $(RELEASE_FILES)
+	for listing in $(RELEASE_FILES); do $(PYTHON_EXE) scripts/signoff_inputs.py --check $$listing || exit 1; done
 
 # IR drop is fed where the chip's TopMetal2 straps (151.2 um apart for each net) cross the block's pins
 feeds: views-base

@@ -1252,6 +1252,8 @@ the SRAM inputs. The read therefore closes physically, and the RTL stays as it i
 * the skew stays within the limit with a margin for the kit's parasitics, which delay the leaf
   trees more than the clock tree's own estimate does: the banks are kept no earlier than 0.55 ns
   before the latest lane tap at that estimate, and every tap is trimmed by sizing to its target.
+  The settings ask for a lead of 0.6 ns (``sram_lead``), so that this bound, not the lead, sets
+  where each bank tap lands.
 
 The lead that the skew leaves is thus 0.55 to 0.56 ns at sign-off's parasitics (runs r13 and r14), against the 0.3 ns
 that the base's tree gives; the input paths lose the same and keep more than 6.5 ns. No read

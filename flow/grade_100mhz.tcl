@@ -1,5 +1,3 @@
-# The 100 MHz grade of pdc_slice: what differs from the base's settings, read after them.
-
 # the core clock at 10.0 ns; the shift mode is the base's
 set func_sdc constraints/100mhz/pdc_slice_func.sdc
 set unit_period 10.0
@@ -14,10 +12,12 @@ set fixed_channel_height 363.0
 set fixed_pins flow/grade_100mhz_pins.tcl
 
 # The bank read is the wall at 10 ns (the specification's 100 MHz grade section): the banks' clock
-# pins lead the flops that capture their read data by 0.5 ns instead of 0.3 ns, and those flops hang
-# off taps of their own, timed to the latest lane tap, so that the lead does not widen the skew.
-# The palettes' read (5.1 ns) needs no more than the base's 0.3 ns, which keeps them from being the
-# earliest sinks.
+# taps are asked to lead the flops that capture their read data by 0.6 ns instead of the base's
+# 0.3 ns, and those flops hang off taps of their own, timed to the latest lane tap, so that the lead
+# does not widen the skew. The skew budget below bounds the lead: no bank is placed more than 0.55 ns
+# before the latest lane tap, so the lead that results is 0.55 to 0.56 ns at sign-off's parasitics
+# (runs r13 and r14), as the specification states. The palettes' read (5.1 ns) needs no more than
+# the base's 0.3 ns, which keeps them from being the earliest sinks.
 set capture_taps 1
 set sram_lead 0.6
 set palette_lead 0.3

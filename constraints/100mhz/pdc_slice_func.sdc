@@ -1,5 +1,3 @@
-# The 100 MHz grade of pdc_slice: the base revision's functional constraints with the core clock at
-# 10.0 ns. Nothing else differs; the shift mode is the base's file.
 set core_period 10.0
 set ring_period 50.0
 
