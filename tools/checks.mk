@@ -191,13 +191,13 @@ check-clock-bad:
 check-outline:
 	OUTLINE_DEF=$(OUTLINE_DEF) $(OPENROAD_CHECK) scripts/outline_check.tcl
 
-# the kept case is square and too full
+# the kept case is square and too full; a derivative of fixed width names the rules that it breaks
+OUTLINE_BAD_FAILS ?= utilization aspect
 check-outline-bad:
 	$(PYTHON_EXE) $(CASES)/outline/generate.py $(CHECK_DIR)/outline_bad
 	cmp $(CHECK_DIR)/outline_bad/design.def $(CASES)/outline/design.def
 	! OUTLINE_DEF=$(CASES)/outline/design.def $(OPENROAD_CHECK) scripts/outline_check.tcl > $(CHECK_DIR)/outline_bad/check.log 2>&1
-	grep -q "^utilization .* FAIL$$" $(CHECK_DIR)/outline_bad/check.log
-	grep -q "^aspect .* FAIL$$" $(CHECK_DIR)/outline_bad/check.log
+	for rule in $(OUTLINE_BAD_FAILS); do grep -q "^$$rule .* FAIL$$" $(CHECK_DIR)/outline_bad/check.log || exit 1; done
 
 # nothing on TopMetal2, and its spacing rule TM2.bR
 check-tm2:

@@ -6,10 +6,13 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 LANES ?= 8
 
-# A speed grade (GRADE=100mhz) runs the same stages from its own constraints and settings, in
-# folders of its own; without GRADE the base revision is built.
+# A derivative of the base revision runs the same stages from its own settings, and its own
+# constraints where they differ, in folders of its own: the speed grade GRADE=100mhz (settings
+# flow/grade_100mhz.tcl, constraints/100mhz/) or VARIANT=compact (flow/compact.tcl, the base's
+# constraints). Without either the base revision is built.
 GRADE ?=
-grade_suffix := $(if $(GRADE),_$(GRADE))
+VARIANT ?= $(GRADE)
+grade_suffix := $(if $(VARIANT),_$(VARIANT))
 FLOW_BUILD := build/flow$(grade_suffix)
 DB_DIR := build/pdc_slice$(grade_suffix)
 # the ECO stages alone write under build/eco/
@@ -25,12 +28,21 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/$(BANK)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(PALETTE)_slow_1p08V_125C.lib
 
 RTL := $(sort $(wildcard rtl/*.sv))
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/load.tcl
+VARIANT_SETTINGS :=
 else
-CONSTRAINTS := $(sort $(wildcard constraints/$(GRADE)/*.sdc)) constraints/pdc_slice_shift.sdc constraints/pdc_slice_crossings.sdc
-SETTINGS := flow/settings.tcl flow/load.tcl flow/grade_$(GRADE).tcl $(wildcard flow/grade_$(GRADE)_*.tcl)
+VARIANT_SETTINGS := $(firstword $(wildcard flow/grade_$(VARIANT).tcl flow/$(VARIANT).tcl))
+ifeq ($(VARIANT_SETTINGS),)
+$(error no settings file for the derivative $(VARIANT))
+endif
+ifneq ($(wildcard constraints/$(VARIANT)/*.sdc),)
+CONSTRAINTS := $(sort $(wildcard constraints/$(VARIANT)/*.sdc)) constraints/pdc_slice_shift.sdc constraints/pdc_slice_crossings.sdc
+else
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+endif
+SETTINGS := flow/settings.tcl flow/load.tcl $(VARIANT_SETTINGS) $(wildcard $(basename $(VARIANT_SETTINGS))_*.tcl)
 endif
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
@@ -38,7 +50,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report
 UNIT_AREAS := $(FLOW_BUILD)/synth/units.txt
 comma := ,
 space := $(subst ,, )
-export PDK_ROOT FLOW_HOME DB_DIR REPORT_DIR UNIT_AREAS GRADE
+export PDK_ROOT FLOW_HOME DB_DIR REPORT_DIR UNIT_AREAS VARIANT_SETTINGS
 PNR := $(LAYPNR) -no_init -no_splash -threads 4 -exit
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
