@@ -13,6 +13,30 @@ proc load_corners {} {
   source $::rc_script
 }
 
+# Extraction for timing. By default the platform's rules and the cut resistances in the database,
+# nominal at every corner. With kit_parasitics (a derivative's setting) as sign-off extracts: the
+# kit's rules with the kit's cut resistances (set by flow/kit_rc.tcl), one nominal extraction, and
+# each loaded corner read back with its capacitance scaled as sign-off scales it.
+set kit_corner_scales {slow 1.12 fast 0.88}
+proc extract_for_timing {} {
+  if {!$::kit_parasitics} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    return
+  }
+  set folder $::build/kit_spef
+  file mkdir $folder
+  extract_parasitics -ext_model_file $::kit_rc_rules
+  write_spef $folder/nominal.spef
+  set corners [lmap corner [sta::corners] { $corner name }]
+  set scales [lmap corner $corners {
+    if {![dict exists $::kit_corner_scales $corner]} { stage_fail "no capacitance scale for the corner $corner" }
+    string cat $corner = [dict get $::kit_corner_scales $corner]
+  }]
+  exec python3 scripts/spef_scale.py $folder/nominal.spef {*}[concat {*}[lmap item $scales { list --corner $item }]] \
+    --out-dir $folder --name extracted
+  foreach corner $corners { read_spef -corner $corner $folder/extracted_$corner.spef }
+}
+
 # hold repair with delay cells alone
 proc repair_hold {margin} {
   set_dont_use {sg13g2_buf_* sg13g2_inv_*}

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 puts $summary "supply pins without a net: $unpowered"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 timing_summary $summary "final, extracted"
 clock_summary $summary "final, extracted" slow
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \

@@ -51,7 +51,7 @@ if {$stage eq "cts"} {
 # route stage: extracted wires, and an incremental route of the nets that the delay cells touch
 if {$stage eq "route"} {
   set_routing_layers -signal Metal1-$top_signal_layer -clock $clock_layers
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing
   hold_summary $summary "fast corner, extracted"
   # sign-off extracts the fast corner at 0.88 times the nominal capacitance used here, which takes
   # about 0.04 ns off hold, so the round runs unless the margin covers that gap
@@ -70,7 +70,7 @@ if {$stage eq "route"} {
     detailed_route -output_drc $stage_reports/route_fast_drc.rpt -bottom_routing_layer Metal1 \
       -top_routing_layer $top_signal_layer -verbose 1
     set_thread_count $threads
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing
     hold_summary $summary "fast corner, extracted, after its own repair"
     puts $summary "delay cells added at the fast corner alone: [expr {[delay_cells] - $before}]"
 

@@ -97,7 +97,7 @@ proc route_detail {} {
   set_thread_count $::threads
 }
 route_detail
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 timing_summary $summary "detailed route, extracted"
 set routed [clock seconds]
 
@@ -113,7 +113,7 @@ if {[worst_slack -min -corner fast] < $extracted_hold_margin} {
   filler_placement $fillers
   global_connect
   route_detail
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing
   timing_summary $summary "hold round on extracted wires"
 }
 set hold_round [clock seconds]

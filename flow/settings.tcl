@@ -133,10 +133,14 @@ set macro_slew_margin 0
 set macro_slew_limit 0.5952
 set macro_slew_buffer sg13g2_buf_4
 set kit_rc_rules $kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The flow's own extraction for timing uses the platform's rules and the cut resistances of the
+# platform's LEF, nominal at both corners (the released layouts were closed on it). A derivative may
+# extract as sign-off does (flow/kit_rc.tcl and extract_for_timing in flow/backend_load.tcl).
+set kit_parasitics 0
 
-# A speed grade reads its own settings after these, from flow/grade_<name>.tcl, where it names its
-# constraints and every setting that differs from the base's.
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-  source flow/grade_$::env(GRADE).tcl
+# A derivative reads its own settings after these (flow/grade_100mhz.tcl, flow/compact.tcl), where
+# it names its constraints and every setting that differs from the base's.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
 }
 

@@ -11,7 +11,7 @@ source $rc_script
 set ::clock_tree_built 1
 read_constraints $func_sdc
 if {$stage ne "cts"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing
 } else {
   estimate_parasitics -placement
 }
