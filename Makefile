@@ -23,7 +23,7 @@ include tools/flow.mk
   views-eco signoff-spef-eco signoff-inputs-check check-release-files
 
 help:
-	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 grade views views-eco views-grade ci signoff"
+	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 grade compact views views-eco views-grade views-compact ci signoff"
 
 # protocol models, outside CI
 model:
@@ -166,6 +166,76 @@ check-lef-grade-bad: views-base
 ci-grade:
 	$(MAKE) place equivalence GRADE=$(GRADE_NAME)
 	signoff run $(GRADE_CONFIG) --early build/pdc_slice_$(GRADE_NAME)/placed.def -j 4 --out build/signoff/ci-grade-early
+
+# The compact derivative: the base revision in the base's width without the band north of the bank
+# block (flow/compact.tcl), from the base's constraints and synthesized netlist, in folders of its
+# own (build/pdc_slice_compact, build/flow_compact, ...).
+COMPACT_NAME := compact
+COMPACT_CONFIG := signoff/pdc_slice_compact.toml
+COMPACT_VIEWS := build/views_$(COMPACT_NAME)
+COMPACT_CHECKS := build/checks_$(COMPACT_NAME)
+SIGNOFF_COMPACT_SPEF := build/signoff/pdc_slice_$(COMPACT_NAME)/parasitics
+SIGNOFF_COMPACT_INPUTS := build/signoff/inputs_$(COMPACT_NAME).sha256
+
+.PHONY: compact compact-place compact-synth-check views-compact feeds-compact signoff-compact signoff-spef-compact \
+  own-checks-compact check-lef-compact check-lef-compact-bad ci-compact
+
+# the derivative's synthesis must give the base's netlist byte for byte
+compact-synth-check:
+	$(MAKE) synth
+	$(MAKE) synth VARIANT=$(COMPACT_NAME)
+	cmp build/pdc_slice/synth.v build/pdc_slice_$(COMPACT_NAME)/synth.v
+
+compact: compact-synth-check
+	$(MAKE) gds placed-picture backend-pictures VARIANT=$(COMPACT_NAME)
+
+compact-place: compact-synth-check
+	$(MAKE) place placed-picture VARIANT=$(COMPACT_NAME)
+
+views-compact:
+	$(MAKE) views-base VARIANT=$(COMPACT_NAME) VIEWS_DIR=$(COMPACT_VIEWS) VIEW_CONFIG=$(COMPACT_CONFIG)
+
+# IR drop is fed where the chip's TopMetal2 straps cross the derivative's own supply pins
+feeds-compact:
+	$(MAKE) $(COMPACT_VIEWS)/pdc_slice.lef VARIANT=$(COMPACT_NAME) VIEWS_DIR=$(COMPACT_VIEWS) VIEW_CONFIG=$(COMPACT_CONFIG)
+	python3 scripts/feed_points.py $(COMPACT_VIEWS)/pdc_slice.lef --pitch 151.2 --output signoff/pdc_slice_compact_feeds.toml
+
+signoff-compact:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) > $(SIGNOFF_COMPACT_INPUTS)
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(COMPACT_NAME).log 2>&1; \
+	  status=$$?; tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_$(COMPACT_NAME).log; exit $$status
+
+signoff-spef-compact:
+	mkdir -p $(COMPACT_CHECKS)/spef
+	cp $(SIGNOFF_COMPACT_SPEF)/slow_1p08V_125C.spef $(COMPACT_CHECKS)/spef/slow.spef
+	cp $(SIGNOFF_COMPACT_SPEF)/typ_1p20V_25C.spef $(COMPACT_CHECKS)/spef/typ.spef
+	cp $(SIGNOFF_COMPACT_SPEF)/fast_1p32V_m40C.spef $(COMPACT_CHECKS)/spef/fast.spef
+
+# the base's own checks on the derivative, its outline rules, and its abstract against the base's
+own-checks-compact:
+	$(MAKE) own-checks VARIANT=$(COMPACT_NAME) OUTLINE_BAD_FAILS="die_width band"
+	$(MAKE) check-lef-compact check-lef-compact-bad
+
+check-lef-compact: views-base views-compact
+	python3 scripts/lef_compare.py --north-edge build/views/pdc_slice.lef $(COMPACT_VIEWS)/pdc_slice.lef
+
+# kept cases: a west pin moved along its edge, and a north pin at another x, by one site each
+check-lef-compact-bad: views-compact
+	@mkdir -p $(COMPACT_CHECKS)/lef_bad
+	for pin in inc_valid ring_clk; do \
+	  python3 tests/cases/lef_moved_pin/generate.py $(COMPACT_VIEWS)/pdc_slice.lef $(COMPACT_CHECKS)/lef_bad/$$pin.lef $$pin || exit 1; \
+	  ! python3 scripts/lef_compare.py --north-edge build/views/pdc_slice.lef $(COMPACT_CHECKS)/lef_bad/$$pin.lef \
+	    > $(COMPACT_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	  cat $(COMPACT_CHECKS)/lef_bad/$$pin.log; \
+	  grep -q "^DIFF pin $$pin: moved" $(COMPACT_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	  grep -q "^LEF comparison FAIL: 1 differences$$" $(COMPACT_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	done
+
+# CI: the derivative through global placement, its equivalence with the RTL, and its constraints and taps
+ci-compact: compact-synth-check
+	$(MAKE) place equivalence VARIANT=$(COMPACT_NAME)
+	signoff run $(COMPACT_CONFIG) --early build/pdc_slice_$(COMPACT_NAME)/placed.def -j 4 --out build/signoff/ci-compact-early
 
 # ECO revisions: the base sources with the patches of eco/ applied in order, rev1 after ECO 1 and
 # rev2 after both. Files whose content is unchanged keep their dates.

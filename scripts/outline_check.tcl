@@ -43,6 +43,26 @@ set aspect [expr {$die_width / $die_height}]
 puts [format "die %.2f x %.2f um, core %.0f um2" $die_width $die_height $core_area]
 puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 set failed 0
+
+# A derivative with a fixed width (outline_die_width in its settings) is held to that width, to its
+# die-area goal, and to a core that ends within one row above its highest macro.
+if {[info exists outline_die_width]} {
+  set macro_top 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / $units)}] }
+  }
+  set band [expr {[$core yMax] / $units - $macro_top}]
+  set die_area [expr {$die_width * $die_height}]
+  foreach {name value pass target} [list \
+      die_width $die_width [expr {abs($die_width - $outline_die_width) < 0.001}] [format "%.2f um" $outline_die_width] \
+      die_area $die_area [expr {$die_area <= $outline_area_max}] [format "at most %.0f um2" $outline_area_max] \
+      band $band [expr {$band >= 0 && $band < $row_height}] [format "0 to %.2f um above the macros" $row_height]] {
+    set verdict [expr {$pass ? "pass" : "FAIL"}]
+    if {!$pass} { set failed 1 }
+    puts [format "%-12s %.2f  target %s  %s" $name $value $target $verdict]
+  }
+  exit $failed
+}
 # utilization within points, aspect within a share of the target
 foreach {name value target tolerance relative} [list \
     utilization $utilization $target_utilization $utilization_tolerance 0 \
