@@ -332,3 +332,82 @@ LEF comparison with the base caught 181 moved pins (run r13), and the grade now 
 from the base's abstract. Its first sign-off with those pins found one SRAM input over the SRAMs'
 slew limit at the kit's RC (run r13), which the route stage's own extraction had not seen; a slew
 round on the kit's RC now follows the route stage.
+
+Compact derivative
+------------------
+
+The specification's section on the compact derivative was reviewed before its sign-off by a
+reviewer who had only the requirements, the specification and the derivative's limits, and worked
+the cases below through it. Each fault is fixed in that section. One statement of the issue that
+set the job was also found wrong on the base's layout: the band north of the bank block held 6,871
+cells (13% of the cell area), not a few, so the east end and the west margin take them.
+
+.. list-table:: Review cases of the compact derivative
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The core is 3,986.40 x 1,617.84 um (aspect 2.46) at a starting utilization of 75.6%, against
+       the requirements' rectangle about 1.5 wide at 46%, and the section did not say so; the own
+       outline check would fail it on the base's targets.
+     - high
+     - The derivative's limits replace the base's outline rule with the die-area goal; the
+       section states the departure, and the own outline check holds the derivative to the base's
+       width, the goal and no band above the bank block (``outline_die_width`` in its settings).
+     - ``make own-checks-compact`` (check-outline and its kept case, which fails on width and band)
+   * - K2
+     - The cell area 741,589 um2 is not the synthesis report's 741,372 um2, and the core area was
+       given as 6,449,297 um2 where 3,986.40 x 1,617.84 = 6,449,357 um2.
+     - medium
+     - The section names the floorplan stage's sum and the synthesis figure, and the core area is
+       corrected.
+     - floorplan report of run r16
+   * - K3
+     - The density table set the base's routed layout beside the compact's placed one, so the
+       channel seemed to lose 5 points and the west margin to take most of the band's northwest
+       cells.
+     - medium
+     - The table gives both layouts at placement and after routing.
+     - ``scripts/region_areas.py`` on runs r16 and release 1.0.1
+   * - K4
+     - North and south wiring of the east end can pass only between the bank strips and the
+       palettes (x 3,320.32 to 3,589.92, Metal2 and Metal4), where the base's routing notes had an
+       overflow, and the section gave no routed evidence.
+     - medium
+     - The section gives run r16's global route (no overflow, tightest area 114% in that column)
+       and its clean detailed route, and gives the room under the goal to the east end if a later
+       netlist overflows there.
+     - run r16, global and detailed route
+   * - K5
+     - The section put the ring bridge under the ring pins, 280 um north of the channel, where the
+       base plan places the core side of the crossing at the east end of the channel, and gave no
+       ring output figure.
+     - medium
+     - The section says where the bridge and configuration registers sit and which tap clocks
+       them, that the base's layout already had them north of the bank block, and that the
+       crossing's max-delay bound and the ring outputs are timed by sign-off.
+     - sign-off of the derivative (timing)
+   * - K6
+     - Insertion delay has 0.08 ns to spare at the clock-tree stage, the trunk is unchanged, and the
+       section named neither the action if the limit is missed nor the figure for the spine.
+     - medium
+     - The section names the action (trunk buffers sized up first) and gives the derivative a
+       clock figure of its own, as the grade has, in the integration notes.
+     - own clock check on sign-off's parasitics
+   * - K7
+     - The ring pins lie over the palette column, not over the column west of the palettes as the
+       sentence read.
+     - low
+     - Reworded.
+     - LEF comparison with the base
+   * - K8
+     - The room under the area goal is 26 rows (98.28 um), since the die grows by whole rows; a
+       27th row gives 7,108,209 um2.
+     - low
+     - Stated as 26 rows.
+     - none needed

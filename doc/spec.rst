@@ -1279,3 +1279,187 @@ times as sign-off's slow corner does, comes within 10% of the SRAMs' 0.5952 ns l
 (``flow/macro_slew.tcl``), and repeats the fast corner's hold round. ``make check-lef-grade``
 compares the grade's abstract with the base's, outline and every pin, and fails on a pin moved by
 one site. The constraints set no limit on clock slew, so no clock slew check applies.
+
+Compact derivative
+------------------
+
+``pdc_slice_compact`` is a third implementation of the base revision: the same RTL at its freeze,
+bench, testbench, constraints and synthesized netlist, in a shorter outline of the same width, so
+that the chip can use the area that the base leaves north of its bank block. Its limits are the
+base's with the die area at most 7,100,000 um2 in place of the base's outline rule (a rectangle
+about 1.5 wide at a starting utilization of 46%), which this derivative gives up on purpose: its
+aspect is 2.42 and its starting utilization 75.6%. The own outline check holds it to the base's
+width, the area goal, and a core that ends within one row above the bank block. Insertion delay at
+most 3.0 ns and skew within 0.7 ns stay, as the project's own clock check measures them over every
+sink. The two ECOs are not in it. The flow synthesizes the RTL again under the derivative's settings and ``make compact``
+fails unless that netlist is byte for byte the base's.
+
+Outline
+~~~~~~~
+
+The width is the base's; the height is that of the bank block and its margins:
+
+.. list-table:: Outline of the compact derivative
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - core width
+     - the base's
+     - 3,986.40 um (x 20.16 to 4,006.56)
+   * - south bank strip
+     - from the core's south edge, 626.70 um banks in MX
+     - y 22.68 to 649.38
+   * - channel
+     - the base's, 363.0 um asked, snapped to the row grid
+     - 363.66 um, y 649.38 to 1,013.04
+   * - north bank strip
+     - banks in R0 above the channel
+     - y 1,013.04 to 1,639.74
+   * - core height
+     - the first row boundary at or above the north strip's top: 428 rows of 3.78 um
+     - 1,617.84 um (y 22.68 to 1,640.52)
+   * - die
+     - core with the base's margins (20.16 um west and east, 22.68 um south and north)
+     - 4,026.72 x 1,663.20 um, 6,697,241 um2
+   * - room under the goal
+     - (7,100,000 - 6,697,241) / 4,026.72 um, in whole rows of 3.78 um
+     - 26 rows (98.28 um) of height
+
+No row is kept north of the bank strips. The room under the goal is left for the channel or the
+east end to grow where a congestion or timing report shows the need; the first layout (run r16)
+showed none. The west margin (100.8 um, x 20.16 to 120.96), the bank columns, the palettes'
+places (x 3,589.92; palettes 3, 2, 0 and 1 at y 370.44, 529.20, 1,013.04 and 1,171.80) and the
+east end (x 3,320.32 to 4,006.56) are the base's.
+
+Utilization and density
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own figures come from ``scripts/region_areas.py``, which sums the standard cells of a
+DEF (fill and decap left out) by region and divides by each region's area less its macros. Cells
+and macros over the core:
+
+* at the floorplan, from the synthesized netlist (741,589 um2 of cells as the floorplan stage
+  sums them, 741,372 um2 in the synthesis report): (741,589 + 4,131,023) / 6,449,357 um2 = 75.6%
+  (base: 45.9%);
+* after placement 78.4% and after routing 80.3%, with scan flops, ties, the clock tree, repair
+  and hold cells (run r16).
+
+.. list-table:: Standard-cell density by region at placement and after routing, base (release 1.0.1) and compact (run r16)
+   :header-rows: 1
+
+   * - region
+     - free area, mm2
+     - base placed
+     - compact placed
+     - base routed
+     - compact routed
+   * - west margin
+     - 0.163
+     - 15.6%
+     - 23.3%
+     - 17.5%
+     - 27.4%
+   * - channel
+     - 1.164
+     - 46.2%
+     - 46.9%
+     - 51.9%
+     - 53.6%
+   * - east end
+     - 0.912
+     - 26.1%
+     - 37.5%
+     - 29.0%
+     - 41.9%
+   * - north band
+     - 4.162 in the base, none here
+     - 3.1%
+     - none
+     - 3.2%
+     - none
+
+The base's routed layout held 6,871 cells (0.134 mm2, 13% of its cell area) north of the bank
+block: 5,468 over the east end (by the names that keep their module: the ring node and bridge,
+configuration, compositor and part of each channel's bank scheduler; most carry only flattened
+names) and 1,391 at the northwest corner (channel 0's increment queue and bank scheduler, by the
+same count), 12 elsewhere. In the compact derivative the placer takes them into the east end
+(26.1% to 37.5% at placement) and the west margin (15.6% to 23.3%); the channel gains 0.7 points.
+The global placement density target stays at 0.55.
+
+Routing north and south in the east end runs only through the column between the bank strips and
+the palettes (x 3,320.32 to 3,589.92) on Metal2 and Metal4, because the SRAMs block Metal1 to
+Metal4, Metal5 runs east and west, and the palettes reach the core's east edge. The units that the
+base spread over the band now sit north of palette 1 and in that column, so the column carries
+their wiring to the channel. Global routing of run r16 has no overflow; its tightest area is at
+(3,542, 619) to (3,571, 648) um, in that column beside palette 2, at 114% of what detailed routing
+can fill, with 0.3% of the die above 100% (base: 111% and 0.2%), and detailed routing ends with no
+violation. If a later netlist overflows there, the room under the goal goes to the east end's
+north part first.
+
+Ring node
+~~~~~~~~~
+
+The ring pins keep the base's x, layer and size (Metal2, x 3,590 to 3,977) on the new north edge at
+y 1,663.20, over the palette column north of palette 1 (y 1,292.76 to 1,640.52). The ring node sits
+under its pins (x 3,549 to 3,811, y 1,448 to 1,618 in run r16). The ring bridge and the
+configuration registers, the core side of the crossing, sit just south of it in the east end
+(bridge cells at y 1,236 to 1,489), clocked by the east end's northern tap of the trunk. The base
+plan places them at the east end of the channel; the base's own layout had them in the band north
+of the bank block, as far from the channel as they are here. The crossing's held signals stay
+under the constraints' max-delay bound, which sign-off times. The ring's budget of 22 ns in and out
+at the 50 ns ring period is met by wires of a few hundred micrometres: at placement the ring input
+paths keep more than 24 ns (run r16); the output paths are timed by sign-off.
+
+Clock
+~~~~~
+
+The trunk is the base's: from the southwest corner north along the west margin to the middle of
+the channel, east along the channel with a node under each channel's bank clock pins and one at
+the east end, with the base's fifteen taps. The east end's northern tap serves the units that the
+base had in the band, now between the channel and the north edge. The tree's estimates now use
+the kit's cut resistances and the slow corner's 1.12 times capacitance (below), so the flow's
+insertion delay is 0.27 ns above the base's at the clock-tree stage (2.921 ns against 2.647 ns in
+the flow's own reports) and the margin to the 3.0 ns limit is thin. The own clock check on
+sign-off's parasitics decides; if it finds more than 3.0 ns, the trunk's buffers are sized up
+before any tap is touched. Like the grade, the derivative has a clock figure of its own, and the
+integration notes give the mean arrival that the chip's spine balances against in a chip that uses
+it.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: Metal1 rails joined to TopMetal1 straps at a pitch of 75.6 um, which are
+the supply pins, and Metal5 straps over the SRAMs. The straps are 1,618 um long instead of
+2,662 um. IR drop is fed where the chip's TopMetal2 straps, 151.2 um apart for each net, cross the
+TopMetal1 straps: 583 VDD and 530 VSS feed points (``signoff/pdc_slice_compact_feeds.toml``, from
+the derivative's abstract), against 954 and 901 in the base, for the same current. Each feed point
+carries about 1.7 times the base's share; the base's drop was 0.138% (run r08) against the 3%
+limit, and sign-off judges the derivative's.
+
+Parasitics in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts with the kit's rules and cut resistances, and times the slow and fast corners at
+1.12 and 0.88 times that capacitance. The base's flow extracts with the platform's rules and the
+platform LEF's cut resistances (a tenth of the kit's) at nominal capacitance, and its estimates
+leave the scale out too. The derivative's flow takes sign-off's values at every stage
+(``flow/kit_rc.tcl`` as its RC script, and the extraction for timing of ``flow/backend_load.tcl``
+with ``kit_parasitics``): the kit's cut resistances in the database and the estimates, each
+corner's capacitance scaled in the estimates, and one extraction with the kit's rules written
+out, scaled by ``scripts/spef_scale.py`` and read back for each loaded corner. Placement, clock
+tree, repair and hold rounds thus see sign-off's delays and slews. The released layouts keep the
+platform's extraction: their repairs were decided on it, a changed extraction would change their
+layouts, and they must rebuild byte for byte; their sign-off margins already hold the difference
+(the grade's one SRAM input slew aside, which its slew round mends).
+
+Room for a later ECO
+~~~~~~~~~~~~~~~~~~~~
+
+A later functional ECO of the size of ECO 1 and ECO 2 together (about 210 cells, about 4,000 um2
+at the mean cell area of 18.9 um2) lands beside its cones as those did in the base: in the
+channel, where the slot arbiters, bank schedulers and lanes sit, and in the east end, where the
+configuration registers sit. No region is reserved: the channel keeps about half of its free area
+(0.55 to 0.62 mm2) and the east end more than 0.5 mm2, spread over every row at the placement
+density of 0.55, so room for 210 cells lies within a few rows of any cone.
