@@ -42,7 +42,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(VARIANT)/*.sdc)) constraints/pdc_
 else
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 endif
-SETTINGS := flow/settings.tcl flow/load.tcl $(VARIANT_SETTINGS) $(wildcard $(basename $(VARIANT_SETTINGS))_*.tcl)
+SETTINGS := flow/settings.tcl flow/load.tcl $(VARIANT_SETTINGS) $(wildcard $(basename $(VARIANT_SETTINGS))_*.tcl) flow/kit_rc.tcl
 endif
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
