@@ -17,7 +17,7 @@ proc load_corners {} {
 # nominal at every corner. With kit_parasitics (a derivative's setting) as sign-off extracts: the
 # kit's rules with the kit's cut resistances (set by flow/kit_rc.tcl), one nominal extraction, and
 # each loaded corner read back with its capacitance scaled as sign-off scales it.
-set kit_corner_scales {slow 1.12 fast 0.88}
+set kit_corner_scales {slow 1.12 typ 1.0 fast 0.88}
 proc extract_for_timing {} {
   if {!$::kit_parasitics} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing

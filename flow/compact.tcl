@@ -1,6 +1,3 @@
-# pdc_slice_compact, the base revision in a shorter outline of the same width: what differs from the
-# base's settings, read after them. The constraints are the base's files.
-
 # Outline: the base's width (core 3,986.40 um), and the height of the bank block alone. The bank
 # strips and the channel stand where the base has them (south strip from the core's south edge,
 # channel 363.66 um, north strip above it); the core ends on the first row boundary above the north

@@ -1,4 +1,4 @@
-# pdc_slice_compact: the base revision in a shorter outline of the same width, with its own feed points
+# the base revision in a shorter outline of the same width, with its own feed points
 include = ["signoff/pdc_slice_compact.limits.toml", "signoff/pdc_slice_compact_feeds.toml"]
 name = "pdc_slice_compact"
 design = "design.json"
