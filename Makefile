@@ -49,15 +49,15 @@ ci-eco: eco-sources $(ECO_DIR)/rev2/synth.v
 
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 
-# Whole sign-off from a clean checkout: the base and both ECOs to GDS, the command on the base and on
-# the ECO revision side by side, ECO 1's frozen figures against the base, then the project's own
-# checks on both revisions and the hand-off views of both.
-# The grade follows: its layout, its sign-off after the other two (two runs at once fill the
-# memory), its own checks and views. It ends by showing that the databases still hold what the
-# sign-off runs read, and that the base's and the ECO revision's DEF, netlist and GDS are byte for
-# byte those of release 1.0.1 (runs/release_1.0.1.sha256).
-signoff: gds eco1 eco2 grade signoff-run signoff-grade signoff-spef signoff-spef-eco signoff-spef-grade \
-  own-checks own-checks-eco views own-checks-grade signoff-inputs-check check-release-files
+# Whole sign-off from a clean checkout: all four implementations to GDS (the base, both ECOs, the
+# grade and the compact derivative), then the command in pairs side by side, since two runs at once
+# fill the memory: the base with the ECO revision (and ECO 1's frozen figures against the base),
+# then the grade with the derivative. The project's own checks and the hand-off views of all four
+# follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
+# released layouts are byte for byte those of release 1.0.1 and release 1.1.
+signoff: gds eco1 eco2 grade compact signoff-run signoff-derivatives signoff-spef signoff-spef-eco \
+  signoff-spef-grade signoff-spef-compact own-checks own-checks-eco views own-checks-grade own-checks-compact \
+  signoff-inputs-check check-release-files
 
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(ECO1_CONFIG)
@@ -76,9 +76,10 @@ signoff-run:
 
 # the files that the sign-off runs read, unchanged at the end of make signoff
 signoff-inputs-check:
-	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS)
+	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) | cmp - $(SIGNOFF_GRADE_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) | cmp - $(SIGNOFF_COMPACT_INPUTS)
 
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
 # ECO revision) and of release 1.1's (the 100 MHz grade)
@@ -109,7 +110,7 @@ signoff-spef-eco:
 # Hand-off views of both revisions and the grade, the ECO revision's made by the same rules from ECO 2's database
 # alone: VIEW_DB names the database, while the base flow's stages keep to build/pdc_slice. Each
 # revision's views must be byte for byte the files that its sign-off configuration names.
-views: views-base views-eco views-grade
+views: views-base views-eco views-grade views-compact
 
 views-eco:
 	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco2 VIEW_CONFIG=$(ECO_CONFIG) VIEWS_DIR=build/views_eco
@@ -121,7 +122,7 @@ GRADE_VIEWS := build/views_$(GRADE_NAME)
 GRADE_CHECKS := build/checks_$(GRADE_NAME)
 SIGNOFF_GRADE_SPEF := build/signoff/pdc_slice_$(GRADE_NAME)/parasitics
 
-.PHONY: grade grade-place views-grade signoff-grade signoff-spef-grade own-checks-grade check-lef-grade \
+.PHONY: signoff-derivatives grade grade-place views-grade signoff-grade signoff-spef-grade own-checks-grade check-lef-grade \
   check-lef-grade-bad ci-grade
 
 grade:
@@ -138,6 +139,18 @@ signoff-grade:
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) > $(SIGNOFF_GRADE_INPUTS)
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log 2>&1; \
 	  status=$$?; tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log; exit $$status
+
+# the grade and the compact derivative side by side
+signoff-derivatives:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) > $(SIGNOFF_GRADE_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) > $(SIGNOFF_COMPACT_INPUTS)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log 2>&1 & grade=$$!; \
+	  signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(COMPACT_NAME).log 2>&1 & compact=$$!; \
+	  wait $$grade; grade_status=$$?; wait $$compact; compact_status=$$?; \
+	  tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_$(GRADE_NAME).log $(SIGNOFF_LOGS)/pdc_slice_$(COMPACT_NAME).log; \
+	  [ $$grade_status -eq 0 ] && [ $$compact_status -eq 0 ]
+	sha256sum -c $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS)
 
 signoff-spef-grade:
 	mkdir -p $(GRADE_CHECKS)/spef

@@ -8,10 +8,14 @@ top of the bank block, palettes excepted) and the band north of the bank block. 
 found from the banks' placements in the DEF. Each region's free area is its area less the macros
 in it; density is the cells' area over that free area. Filler and decap cells are left out.
 
-Usage: region_areas.py DEF LEF [LEF...] [--bank MASTER] [--label TEXT]
+With --around PATTERN (repeatable) it also gives, for each net whose name matches, the free area
+of the rows within --radius um of its driver: the square's area less macros and cells.
+
+Usage: region_areas.py DEF LEF [LEF...] [--bank MASTER] [--label TEXT] [--around PATTERN --radius R]
 Exits 1 on a DEF without a die area, rows or banks, or a cell whose size no LEF gives.
 """
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -33,11 +37,13 @@ def lef_sizes(paths):
     return sizes
 
 
-def read_def(path):
+def read_def(path, net_patterns=()):
     units = None
     die = None
     components = []
+    drivers = {}
     in_components = False
+    in_nets = False
     pending = ""
     for raw in open(path):
         line = raw.strip()
@@ -49,7 +55,20 @@ def read_def(path):
         elif line.startswith("COMPONENTS"):
             in_components = True
         elif line.startswith("END COMPONENTS"):
+            in_components = False
+            if not net_patterns:
+                break
+        elif line.startswith("NETS") and net_patterns:
+            in_nets = True
+        elif line.startswith("END NETS"):
             break
+        elif in_nets and line.startswith("- "):
+            fields = line.split()
+            name = fields[1].replace("\\", "")
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in net_patterns):
+                match = re.search(r"\( (\S+) (\S+) \)", line)
+                if match and match.group(1) != "PIN":
+                    drivers[name] = match.group(1)
         elif in_components:
             pending += " " + line
             if pending.rstrip().endswith(";"):
@@ -60,7 +79,7 @@ def read_def(path):
                 pending = ""
     if die is None or not components:
         sys.exit(f"{path}: no die area or no placed components")
-    return die, components
+    return die, components, drivers
 
 
 def main():
@@ -69,9 +88,11 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--bank", default="RM_IHPSG13_1P_2048x64_c2_bm_bist")
     parser.add_argument("--label", default="")
+    parser.add_argument("--around", action="append", default=[])
+    parser.add_argument("--radius", type=float, default=50.0)
     args = parser.parse_args()
     sizes = lef_sizes(args.lefs)
-    die, components = read_def(args.def_file)
+    die, components, drivers = read_def(args.def_file, args.around)
     margin_x, margin_y = 20.16, 22.68
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     macros = []
@@ -141,6 +162,26 @@ def main():
               f"{free / 1e6:9.4f} {len(members):7d} {placed / 1e6:9.4f} {density:7.1f}%")
     if len(counted) != len(cells):
         sys.exit(f"{len(cells) - len(counted)} cells fall in no region")
+    if args.around:
+        if not drivers:
+            sys.exit(f"no net matches {args.around}")
+        places = {name: (x, y) for name, master, x, y, orient in components}
+        mean_cell = cell_area / len(cells)
+        free_areas = []
+        for net, driver in sorted(drivers.items()):
+            if driver not in places:
+                sys.exit(f"driver {driver} of {net} is not placed")
+            x, y = places[driver]
+            square = (max(core[0], x - args.radius), max(core[1], y - args.radius),
+                      min(core[2], x + args.radius), min(core[3], y + args.radius))
+            free = area(square) - sum(overlap(box, square) for _, box in macros) \
+                - sum(overlap(box, square) for _, box in cells)
+            free_areas.append((free, net))
+        free_areas.sort()
+        middle = free_areas[len(free_areas) // 2][0]
+        print(f"free area within {args.radius:g} um of the drivers of {len(free_areas)} nets: least "
+              f"{free_areas[0][0]:.0f} um2 ({free_areas[0][1]}), median {middle:.0f} um2; "
+              f"mean cell {mean_cell:.1f} um2, so the least holds about {free_areas[0][0] / mean_cell:.0f} cells")
 
 
 if __name__ == "__main__":
