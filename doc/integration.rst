@@ -3,9 +3,10 @@ pdc_slice integration notes
 
 pdc_slice is delivered as a hard block for the display ASIC's top level, one instance for each of
 the four column slices. It is flat, holds its own twelve SRAMs and power grid, and leaves
-TopMetal2 to the chip. ``make views`` builds the views of both revisions and of the 100 MHz grade:
-the base's into ``build/views/``, the ECO revision's into ``build/views_eco/`` and the grade's into
-``build/views_100mhz/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
+TopMetal2 to the chip. ``make views`` builds the views of both revisions, of the 100 MHz grade and of
+the compact derivative: the base's into ``build/views/``, the ECO revision's into
+``build/views_eco/``, the grade's into ``build/views_100mhz/`` and the derivative's into
+``build/views_compact/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
 check of each fails unless its DEF, netlist and GDS are byte for byte the files that the
 revision's sign-off configuration names.
 
@@ -106,6 +107,17 @@ shapes), and the base's power grid, so the chip's floorplan and TopMetal2 grid t
 unchanged. Its netlist, routing, clock tree and timing views are its own, and it has neither ECO.
 What differs for integration is the clock (section Clock) and the timing views; the port budgets
 in nanoseconds are the base's.
+
+The compact derivative (``pdc_slice_compact``) is the base revision's function, netlist and pins
+in a shorter outline of the same width, 4,026.72 x 1,663.20 um (6,697,241 um2 against the base's
+10,898,237 um2), for a chip that uses the area north of the bank block. The bank strips, channel,
+palettes and every pin of the west, east and south edges are where the base has them; the ring
+pins on the north edge keep their x, layer and size on the new north edge, 1,043.28 um lower.
+``make check-lef-compact`` compares its abstract with the base's on exactly those terms, with the
+supply straps at the same x, layer, width and south end. Its views are built by ``make
+views-compact`` into ``build/views_compact/``. What differs for integration is the outline, the
+north edge, the clock (section Clock), the feed points of the chip's TopMetal2 straps (583 VDD
+and 530 VSS crossings instead of 954 and 901) and the timing views. It has neither ECO.
 
 Placement and pins
 ------------------
@@ -284,6 +296,15 @@ corner the register mean is 1.723 ns and at the fast corner 1.189 ns. Both modes
 arrivals. A chip that uses the grade balances its spine against 2.674 ns at the slow corner (1.723
 ns typical, 1.189 ns fast), 0.094 ns after the base's 2.580 ns; the port budgets count from that
 mean as in the base.
+
+The compact derivative has the base's trunk and taps, built again with the kit's parasitics in
+the flow's estimates. From the own clock check on the routed derivative with the parasitics of
+its sign-off run (run r16), at the slow corner: earliest sink 2.253 ns, mean
+over the registers without the SRAMs 2.747 ns, latest 2.852 ns, skew 0.599 ns; the 245 port
+registers arrive from 2.601 to 2.821 ns, mean 2.670 ns. At the typical corner the register mean
+is 1.759 ns and at the fast corner 1.210 ns. Both modes give the same arrivals. A chip that uses
+the derivative balances its spine against 2.747 ns at the slow corner (1.759 ns typical, 1.210 ns
+fast), 0.167 ns after the base's 2.580 ns.
 
 The ECO revision keeps the clock tree and adds twelve flops to existing leaves. Its mean arrival
 over the registers at the slow corner is 2.600 ns (sign-off, run r10), 0.02 ns after the base's,

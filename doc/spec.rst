@@ -1460,6 +1460,9 @@ Room for a later ECO
 A later functional ECO of the size of ECO 1 and ECO 2 together (about 210 cells, about 4,000 um2
 at the mean cell area of 18.9 um2) lands beside its cones as those did in the base: in the
 channel, where the slot arbiters, bank schedulers and lanes sit, and in the east end, where the
-configuration registers sit. No region is reserved: the channel keeps about half of its free area
-(0.55 to 0.62 mm2) and the east end more than 0.5 mm2, spread over every row at the placement
-density of 0.55, so room for 210 cells lies within a few rows of any cone.
+configuration registers sit. No region is reserved: the channel keeps about half of its free area and
+the east end more than half, spread over every row at the placement density of 0.55. Around the
+drivers of the 44 kept nets that the ECOs tap (``sat_any`` of each lane and the arbiters' grants),
+``scripts/region_areas.py --around`` finds at least 3,666 um2 free within 50 um (median 4,214
+um2), about 189 cells at the mean cell area of 19.4 um2, in the routed layout of run r16 (base,
+release 1.0.1: at least 3,063 um2).
