@@ -29,6 +29,21 @@ pdc_slice_100mhz,setup_slack_ns,0.268483
 pdc_slice_100mhz,synth_cells,40875
 pdc_slice_100mhz,timed_endpoints,44255
 pdc_slice_100mhz,wire_length_um,3.48117e+06
+pdc_slice_compact,bench_frame_cycles,32768
+pdc_slice_compact,bench_sweep_cycles,4100
+pdc_slice_compact,cell_area_um2,1.05039e+06
+pdc_slice_compact,core_area_um2,6.44936e+06
+pdc_slice_compact,die_area_um2,6.69724e+06
+pdc_slice_compact,excepted_endpoints,352
+pdc_slice_compact,exceptions,18
+pdc_slice_compact,hold_slack_ns,0.138127
+pdc_slice_compact,max_delays_ns,61.428
+pdc_slice_compact,period_ns,11.428
+pdc_slice_compact,power_mw,55.5115
+pdc_slice_compact,setup_slack_ns,1.30669
+pdc_slice_compact,synth_cells,40901
+pdc_slice_compact,timed_endpoints,44255
+pdc_slice_compact,wire_length_um,3.39595e+06
 pdc_slice_eco,bench_eco_sweep_cycles,16384
 pdc_slice_eco,bench_frame_cycles,32768
 pdc_slice_eco,bench_sweep_cycles,4100
