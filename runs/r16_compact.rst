@@ -29,7 +29,7 @@ The run ended at 02:59 (44 minutes, the kit's extra DRC rules 29 of them) in SIG
   SIGNOFF PASS pdc_slice_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Static IR drop is 0.065% on VDD (0.78 mV) and 0.058% on VSS with the derivative's 583 and 530 feed
-points, against 0.138% in the base (run r08): the shorter straps outweigh the fewer feeds. Port
+points, against 0.138% in the base (run r08), whose worst point was not compared here. Port
 skew at the slow corner is 0.146 ns against the register mean of 2.747 ns. The goals hold: die
 area 6,697,240 um2 (at most 7,100,000), sweep 4,100 and frame 32,768 cycles. As in every run, DRC
 treats the SRAMs as the kit's black boxes and density is not checked, and 569 of 29,193 compare
