@@ -1466,3 +1466,18 @@ drivers of the 44 kept nets that the ECOs tap (``sat_any`` of each lane and the 
 ``scripts/region_areas.py --around`` finds at least 3,666 um2 free within 50 um (median 4,214
 um2), about 189 cells at the mean cell area of 19.4 um2, in the routed layout of run r16 (base,
 release 1.0.1: at least 3,063 um2).
+
+Checks
+~~~~~~
+
+The derivative is judged by the sign-off command with ``signoff/pdc_slice_compact.toml`` (the
+locked limits and its own feed points) and by the base's own checks on its netlist and layout
+(``make own-checks-compact``): scan shift through every chain, unknowns after each reset, clock
+insertion and skew at every corner and mode on sign-off's parasitics, the outline rule above,
+nothing on TopMetal2, the SRAM pin rule on the RTL, the synthesized and the routed netlists, and
+the ring pair. ``make check-lef-compact`` compares its abstract with the base's: every pin of the
+west, east and south edges at the same place, layer and size, the north pins at the same x,
+layer and size on the new north edge, and the supply straps at the same x, layer, width and
+south end; its kept cases move one west pin and one north pin by one site, and each must fail.
+CI runs the derivative through global placement with its equivalence to the RTL and the early
+sign-off (``make ci-compact``).

@@ -168,6 +168,27 @@ derates and the specification's uncertainty.
      - 0 (router), DRC clean
      - 1,032,300
 
-runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10) and of
-the 100 MHz grade (r14),
+   * - r15
+     - 66bcbd1
+     - 100 MHz grade: release run from a clean clone, SIGNOFF PASS (30 passed, record compared);
+       its layout is r14's byte for byte
+     - +0.268 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 1 (over the adjusted capacity, free tracks)
+     - 0 (router), DRC clean
+     - 1,032,300
+   * - r16
+     - 146801f
+     - compact derivative: first layout, no change needed at placement or global route; --record
+       sign-off SIGNOFF PASS (29 passed); flow and sign-off parasitics within 5 ps; own checks pass
+     - +1.307 (sign-off)
+     - 0
+     - +0.138 (sign-off)
+     - 0
+     - 0 (router), DRC clean
+     - 1,050,390
+
+runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
+the 100 MHz grade (r14) and of the compact derivative (r16),
 which the sign-off command compares with each later run and which its release runs require.
