@@ -338,9 +338,9 @@ Compact derivative
 
 The specification's section on the compact derivative was reviewed before its sign-off by a
 reviewer who had only the requirements, the specification and the derivative's limits, and worked
-the cases below through it. Each fault is fixed in that section. One statement of the issue that
-set the job was also found wrong on the base's layout: the band north of the bank block held 6,871
-cells (13% of the cell area), not a few, so the east end and the west margin take them.
+the cases below through it. Each fault is fixed in that section. The base's layout also showed
+that the band north of the bank block is not as empty as its density suggests: it held 6,871
+cells (13% of the cell area), which the derivative's east end and west margin take.
 
 .. list-table:: Review cases of the compact derivative
    :header-rows: 1
