@@ -82,8 +82,8 @@ signoff-inputs-check:
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) | cmp - $(SIGNOFF_COMPACT_INPUTS)
 
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
-# ECO revision) and of release 1.1's (the 100 MHz grade)
-RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256
+# ECO revision), of release 1.1's (the 100 MHz grade) and of release 1.2's (the compact derivative)
+RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
 check-release-files:
 	for listing in $(RELEASE_FILES); do $(PYTHON_EXE) scripts/signoff_inputs.py --check $$listing || exit 1; done
 

@@ -353,7 +353,9 @@ Release files
 The sha256 of every view, as ``make views`` writes them into each folder's ``SHA256SUMS``. Those of
 the base and the ECO revision are release 1.0.1's (run r12, a clean checkout of 0e8924c); those of
 the grade are release 1.1's, from the views of the layout that run r14 signed off (byte for byte
-the same DEF, netlist and GDS). Two builds of the views from one database give the same files.
+the same DEF, netlist and GDS); those of the compact derivative are release 1.2's (run r17, a
+clean checkout of e84a8a0, whose ``make signoff`` also rebuilt the other three views with these
+hashes). Two builds of the views from one database give the same files.
 
 Base (``build/views``)::
 
@@ -402,3 +404,19 @@ ECO revision (``build/views_eco``)::
   4fb5f9012b62c4e9396bd9743894ae6b2a60e501506d45f98b6a7a9e534577af  pdc_slice_slow.spef
   808ed48a254990a8044bb8af383dfca89e185df07aeab80928abf9885fb638d5  pdc_slice_typ.lib
   d669c173faece5db6ff5a85e18d2b462855f048bf3214f1fd3d6b22f1953edd6  pdc_slice_typ.spef
+
+Compact derivative (``build/views_compact``)::
+
+  b5e5b830b8ab7d47f7445bff555c5adde6fe11156aff5f9d18874d69273d53e7  pdc_slice.def
+  90779a3310a98edd26043f998ce6f323f0fa76f775b7e3603a8cdb30d0ea77ab  pdc_slice.gds
+  7ab975b5ff896a16cfbc2ef0b7677a6ff3e964dfc868c131f3634a4d9743b763  pdc_slice.lef
+  749c66e36365a5e8be435d88aae96d4db4c7fcc0190ebd4def81d44392301f2f  pdc_slice.sdc
+  1c5d77234ebb2c69c1a4e0d9e865bbd19cd0765fd97d91365acd92c0bc8aebd4  pdc_slice.v
+  44204bbe43b8814f1c64a2082c0a2fbb5ea5cf071d88145cb2490f59a7ae8294  pdc_slice_fast.lib
+  ac407f3f393645ac99540c3209555be955ad01a4a742e703c0f6da3ea55088b2  pdc_slice_fast.spef
+  2fec65737f2c06cfefab9d4b2a7086a95f5787a190044f67db604d3bd84357cd  pdc_slice_func_model.sdc
+  df4716d06d1c07d6c833f04a5cb27b7b1bb15342ad8b18a8ca709edf6fb81286  pdc_slice_shift.sdc
+  a7c6e34024c76b8c7cb536bf4a33db8baf9633b01762845be1cd7f14f0185dd0  pdc_slice_slow.lib
+  110c1fc296ab9637d9dbd540f833f800ba06b54bcc833af3eba1aa1d7f4e424e  pdc_slice_slow.spef
+  752766a12e7444ace51a5d7ac5b61706d9b7e4c45b460a209e7f5f79530037bd  pdc_slice_typ.lib
+  6e653535439251abae0c000e0fbc8b29978e2addf8dc3b0514aaf4eecbd15197  pdc_slice_typ.spef

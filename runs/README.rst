@@ -189,6 +189,17 @@ derates and the specification's uncertainty.
      - 0 (router), DRC clean
      - 1,050,390
 
+   * - r17
+     - e84a8a0
+     - release 1.2: ``make signoff --release`` of all four from a clean clone in 93 minutes, four
+       SIGNOFF PASS, every own check passes, released layouts unchanged, views of all four
+     - +1.378 / +1.013 / +0.268 / +1.307
+     - 0
+     - +0.107 / +0.107 / +0.126 / +0.138
+     -
+     - DRC clean (release runs)
+     -
+
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14) and of the compact derivative (r16),
 which the sign-off command compares with each later run and which its release runs require.
