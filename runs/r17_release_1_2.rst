@@ -66,9 +66,9 @@ cases). The files that the runs read were unchanged at the end, and::
 
 The views of all four were built, each with its ``SHA256SUMS`` and the check that its DEF,
 netlist and GDS are the files that its sign-off configuration names. The 39 view hashes of the
-base, the ECO revision and the grade equal those of release 1.0.1 and release 1.1 in
-doc/integration.rst, and the derivative's equal the working build's; they are in that document
-(section Release files). The derivative's DEF, netlist, GDS and synthesized netlist are listed in
+base, the ECO revision and the grade equal those of release 1.0.1 and release 1.1 in the
+integration notes (section Release files), and the derivative's equal the working build's; they
+are in that section too. The derivative's DEF, netlist, GDS and synthesized netlist are listed in
 runs/release_1.2.sha256, and its synthesized netlist is the base's (sha256 d8ee40f6...).
 
 Compared with r12 (130 minutes, base and ECO revision only, full runs with the extra DRC rules)
