@@ -1481,3 +1481,232 @@ layer and size on the new north edge, and the supply straps at the same x, layer
 south end; its kept cases move one west pin and one north pin by one site, and each must fail.
 CI runs the derivative through global placement with its equivalence to the RTL and the early
 sign-off (``make ci-compact``).
+
+Low-power derivative
+--------------------
+
+``pdc_slice_lowpower`` is the compact derivative with the same outline, pins, function and
+constraints, built to draw at most 50.0 mW on the testbench's workload (the command's power
+figure: typical corner, final netlist, extracted parasitics). Its other limits are the compact's,
+and insertion delay at most 3.0 ns and skew within 0.7 ns stay, measured by the project's own
+clock check over every sink. Its RTL is the base's at the freeze with one parameter,
+``LOW_POWER``, set to 1. At its default of 0 the parameter removes every change, and the base's,
+the ECO revision's, the grade's and the compact's synthesized netlists stay byte for byte what
+they were. The testbench sets no parameter, so the define ``PDC_LOW_POWER`` sets the default
+where a run has no other way in.
+
+Baseline
+~~~~~~~~
+
+The compact's signed-off layout draws 55.51 mW (run r16). By the command's groups:
+
+.. list-table:: Power of the compact derivative, run r16
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - clock network (buffers, clock gates, clock wires and clock pins)
+     - 13.96
+   * - registers
+     - 18.95
+   * - logic
+     - 3.83
+   * - SRAM macros
+     - 18.77
+   * - total (internal 46.92, switching 8.57, leakage 0.03)
+     - 55.51
+
+``scripts/power_breakdown.py`` sums the command's table of instances by unit. Logic goes to the
+unit of the first register or macro in its fan-out, and clock, hold and repair buffers count
+apart by their names:
+
+.. list-table:: Power by unit, run r16 (mW)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - logic
+     - macros
+     - total
+   * - banks (8)
+     - 8
+     -
+     -
+     - 12.71
+     - 12.71
+   * - palettes (4)
+     - 4
+     -
+     -
+     - 6.06
+     - 6.06
+   * - bank schedulers
+     - 8,934
+     - 7.25
+     - 0.40
+     -
+     - 7.65
+   * - decay lanes
+     - 13,193
+     - 2.72
+     - 0.48
+     -
+     - 3.20
+   * - increment port and queues
+     - 2,895
+     - 1.88
+     - 0.14
+     -
+     - 2.02
+   * - compositor
+     - 7,329
+     - 4.85
+     - 0.69
+     -
+     - 5.54
+   * - readout
+     - 3,897
+     - 1.20
+     - 0.16
+     -
+     - 1.35
+   * - tile writer
+     - 408
+     - 0.47
+     - 0.01
+     -
+     - 0.48
+   * - ring, configuration, resets and store control
+     - 1,930
+     - 0.58
+     - 0.01
+     -
+     - 0.59
+   * - clock buffers and gates
+     - 2,031
+     -
+     - 13.96
+     -
+     - 13.96
+   * - hold delay cells
+     - 3,607
+     -
+     - 0.28
+     -
+     - 0.28
+   * - other buffers (repair)
+     - 7,390
+     -
+     - 1.66
+     -
+     - 1.66
+
+The goal asks 5.51 mW less. Registers and macros hold 37.7 mW of the 55.5, and they draw it by
+how many cycles are clocked or accessed, which only the RTL decides. Layout can act on the clock
+buffers (8.6 mW internal), the hold cells (0.28 mW) and the repair buffers (1.66 mW). Of the clock
+buffers, 1,317 are sg13g2_buf_16 in the leaf trees under the taps (internal 5.47 mW). At
+0.080 pJ a transition against 0.041 pJ (buf_8) and 0.020 pJ (buf_4) by the typical Liberty, the
+leaf trees built of cells no larger than buf_8 save at most about 4 mW with buf_4 throughout, and
+about 0.7 mW more through the smaller input capacitance (17.0 against 3.7 fF). Hold and repair
+buffers cannot go entirely, since the SRAM inputs need their hold delay and the ports their
+buffers. Layout alone therefore stays near the goal without margin, and the derivative adds two
+measures in the RTL that the workload's accesses support.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Power budget of the low-power derivative
+   :header-rows: 1
+
+   * - measure
+     - where
+     - base of the estimate (run r16, workload)
+     - estimated saving
+   * - palette words reused
+     - RTL, compositor
+     - each palette reads 98,544 times in 121,158 cycles, 62% of them the word that its output
+       already shows; the palettes draw 6.06 mW, almost all in read cycles (48 writes each)
+     - 3.7 mW
+   * - bank pin registers clocked only for an access
+     - RTL, bank schedulers
+     - ``bank_data`` (512 bits, 1.94 mW) load on a write or a clear, 18% of cycles;
+       ``bank_address`` (88 bits, 0.34 mW) on any access, 38%
+     - 1.8 mW
+   * - leaf clock trees of buf_2 to buf_8
+     - layout, clock tree
+     - 1,317 leaf buf_16 with 5.47 mW internal
+     - 2 to 4 mW
+   * - total
+     -
+     - 55.51 mW
+     - 7.5 to 9.5 mW, to 46 to 48 mW
+
+Other measures were weighed and left out. The hold delay cells draw 0.28 mW in all, since the
+SRAM input hold comes mostly from a few hundred cells on idle pins, so a larger bank clock lead
+would save little and move the bank read path (1.1 ns to spare). The repair buffers (1.66 mW)
+carry the setup margin of the scheduler's read path. The decay lanes' product and rounding
+registers (2.7 mW) already load only on valid stages. The scheduler's in-flight entries
+(``entry_hits``, ``entry_address``, 880 bits, 3.3 mW) shift every cycle whether valid or not;
+holding them while invalid would leave other values in them than the base has, which the
+equivalence with the base's register values could no longer prove, so they stay as they are.
+Bank writes whose data equal the stored word (14 to 36% of writes) could be dropped too, but the
+stored word is not in the pipeline at the write stage and 64 more bits a bank would be needed.
+
+Palette words reused
+~~~~~~~~~~~~~~~~~~~~
+
+A palette's output holds the last word read until the next read: the macro's datasheet shows
+``A_DOUT`` unchanged through a cycle with ``A_MEN`` low, and a write without ``A_REN`` leaves it
+too. Each channel keeps one flag, set when a read is issued at the macro's pins (a pixel's, or a
+ring read) and cleared by a ring write to that palette, by the palette reset and in test mode
+(``scan_mode``, where the macro's enable is held off). A pixel whose count for the channel equals
+the address register, while the flag is set, issues no read: the enable and read pin registers
+stay low and the address register keeps its value. The pixel's word then lands in the capture
+registers two cycles later exactly as a read would have put it there, so every port is unchanged
+cycle for cycle. The comparison is eight bits a channel in front of the enable pin registers, on
+the pixel issue path, which has over 1 ns of setup margin at the slow corner. The SRAM inputs and
+their pin registers are unchanged, so hold at the fast corner is unchanged.
+
+Bank pin registers
+~~~~~~~~~~~~~~~~~~
+
+Each bank's address and data pin registers get a clock gate of their own (``sg13g2_slgcp_1``,
+test enable ``scan_en``): the data registers' gate opens on a write or while the store clears,
+the address registers' gate on any access or while clearing. Their enables and data are
+unchanged, so each register holds exactly the base's value in every cycle. The gates' enables
+come from the slot grant and the write stage (``write_select``, ``read_select``), which must
+reach the gate before the clock edge at the gate, about one leaf earlier than at the registers;
+sign-off and the flow time these clock-gating checks. The clock tree balances the gated
+registers with the others. The SRAM inputs' hold does not change, because the registers' clock
+arrivals stay within the tap's balance.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, its taps and the macro taps are the compact's. The leaf trees under the lane and east
+taps and behind every clock gate are built of sg13g2_buf_2 to sg13g2_buf_8, in clusters of at
+most 8 sinks as before (the Liberty fan-out limit). Smaller leaf buffers add delay at the leaves;
+the compact's latest sink arrives at 2.852 ns against the 3.0 ns limit, so the clock tree stage
+is judged by the own clock check's insertion and skew before routing. If the latest arrival
+passes 2.9 ns, buf_8 is kept for the upper leaf levels. The taps are balanced to the latest lane
+tap as in the compact, so the skew limit is met the same way.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and its 583 VDD and 530 VSS feed points are the compact's. Less current means less drop,
+and the compact's 0.065% (run r16) sits far below the 3% limit.
+
+Function and checks
+~~~~~~~~~~~~~~~~~~~
+
+The testbench runs at the derivative's value (``PDC_LOW_POWER``) with every run, coverage and
+mutants, and checks every port cycle for cycle against the reference model, as at the base's
+value. The flow's equivalence proves the derivative's placed netlist equal to the RTL at
+``LOW_POWER`` = 1. The derivative's own checks are the compact's (scan shift through every chain,
+unknowns after each reset, clock insertion and skew at every corner and mode, the outline rule,
+nothing on TopMetal2, the SRAM pin rule, the ring pair) and the comparison of its abstract with
+the compact's, which allows no difference in outline or pins. The flow reports power with the
+workload's activity at placement, clock tree and routing, so that each measure is judged before
+routing.
