@@ -1642,11 +1642,12 @@ Measures
      - 55.51 mW
      - 7.5 to 9.5 mW, to 46 to 48 mW
 
-Other measures were weighed and left out. The hold delay cells draw 0.28 mW in all, since the
-SRAM input hold comes mostly from a few hundred cells on idle pins, so a larger bank clock lead
-would save little and move the bank read path (1.1 ns to spare). The repair buffers (1.66 mW)
-carry the setup margin of the scheduler's read path. The decay lanes' product and rounding
-registers (2.7 mW) already load only on valid stages. The scheduler's in-flight entries
+Other measures were weighed and left out. The hold delay cells draw 0.28 mW in all, so a larger
+bank clock lead or other places for the pin registers could save at most that, and a larger lead
+would come out of the bank read path's 1.1 ns. The repair buffers (1.66 mW) are those that the
+flow adds for slew, load and timing, and what sizing could take from them is a fraction of that.
+The decay lanes' capture and stage registers (2.7 mW) already sit behind clock gates that open on
+valid stages. The scheduler's in-flight entries
 (``entry_hits``, ``entry_address``, 880 bits, 3.3 mW) shift every cycle whether valid or not;
 holding them while invalid would leave other values in them than the base has, which the
 equivalence with the base's register values could no longer prove, so they stay as they are.
