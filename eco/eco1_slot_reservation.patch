@@ -1,7 +1,7 @@
 diff -ruN base/rtl/bank_sched.sv eco1/rtl/bank_sched.sv
 --- base/rtl/bank_sched.sv
 +++ eco1/rtl/bank_sched.sv
-@@ -103,6 +103,11 @@
+@@ -105,6 +105,11 @@
    assign sweep_request = sweep_active & ~sweep_merge & (sweep_address[0] == slot_bank) & slot_open;
  
    slot_arbiter u_arbiter (

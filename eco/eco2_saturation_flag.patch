@@ -44,7 +44,7 @@ diff -ruN eco1/rtl/config_regs.sv eco2/rtl/config_regs.sv
 diff -ruN eco1/rtl/count_store.sv eco2/rtl/count_store.sv
 --- eco1/rtl/count_store.sv
 +++ eco2/rtl/count_store.sv
-@@ -21,7 +21,8 @@
+@@ -22,7 +22,8 @@
    output logic [255:0] fetch_data,      // valid with fetch_valid only
    output logic [3:0]   expiry_drop,
    output logic [3:0]   epoch_pending,
@@ -54,7 +54,7 @@ diff -ruN eco1/rtl/count_store.sv eco2/rtl/count_store.sv
  );
  
    localparam int CHANNELS = 4;
-@@ -187,7 +188,8 @@
+@@ -190,7 +191,8 @@
        .hit_pending  (hit_pending),
        .hit_merged   (hit_merged),
        .write_data   (write_data),
@@ -131,15 +131,15 @@ diff -ruN eco1/rtl/decay_lanes.sv eco2/rtl/decay_lanes.sv
 diff -ruN eco1/rtl/pdc_slice.sv eco2/rtl/pdc_slice.sv
 --- eco1/rtl/pdc_slice.sv
 +++ eco2/rtl/pdc_slice.sv
-@@ -58,6 +58,7 @@
+@@ -64,6 +64,7 @@
    logic [3:0]   expiry_drop;
    logic [3:0]   epoch_pending;
    logic [63:0]  sweep_cycles;
 +  logic [3:0]   saturation;
  
    count_store #(
-     .LANES (LANES)
-@@ -82,7 +83,8 @@
+     .LOW_POWER (LOW_POWER),
+@@ -89,7 +90,8 @@
      .fetch_data    (fetch_data),
      .expiry_drop   (expiry_drop),
      .epoch_pending (epoch_pending),
@@ -149,7 +149,7 @@ diff -ruN eco1/rtl/pdc_slice.sv eco2/rtl/pdc_slice.sv
    );
  
    // display path
-@@ -240,7 +242,8 @@
+@@ -249,7 +251,8 @@
      .period_write    (period_write),
      .expiry_drop     (expiry_drop),
      .epoch_pending   (epoch_pending),

@@ -1,8 +1,10 @@
 module bank_sched #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LOW_POWER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             sram_rst_n,
   input  logic             slot_open,
   input  logic             slot_bank,
@@ -203,9 +205,34 @@ module bank_sched #(
     end
   end
 
+  // pin register clocks, stopped between accesses in the low-power build
+  logic [1:0] address_clock;
+  logic [1:0] data_clock;
+
+  if (LOW_POWER) begin : g_pin_gates
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (clearing | write_select[b] | read_select[b]),
+        .test_enable (scan_en),
+        .gclk        (address_clock[b])
+      );
+
+      clock_gate u_gate_data (
+        .clk         (clk),
+        .enable      (clearing | write_select[b]),
+        .test_enable (scan_en),
+        .gclk        (data_clock[b])
+      );
+    end
+  end else begin : g_pin_clocks
+    assign address_clock = {2{clk}};
+    assign data_clock = {2{clk}};
+  end
+
   // a bank never reads and writes in one cycle, so the write comes first to keep grants off the data pins
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_pins
+    always_ff @(posedge address_clock[b]) begin
       if (clearing) begin
         bank_address[b] <= clear_row;
       end else if (write_select[b]) begin
@@ -214,10 +241,8 @@ module bank_sched #(
         bank_address[b] <= read_row;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    always_ff @(posedge data_clock[b]) begin
       if (clearing) begin
         bank_data[b] <= '0;
       end else if (write_select[b]) begin

@@ -1,4 +1,6 @@
-module compositor (
+module compositor #(
+  parameter bit LOW_POWER = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         sram_rst_n,
@@ -60,6 +62,7 @@ module compositor (
   // front end
   logic [3:0] ring_select;
   logic [3:0] pixel_select;
+  logic [3:0] pixel_read;
 
   // a pixel issued now lands in the capture registers two cycles on, so it
   // may only issue when that cycle is known to advance
@@ -86,10 +89,35 @@ module compositor (
       palette_write_q <= '0;
       palette_read_q <= '0;
     end else begin
-      palette_enable_q <= pixel_select | ring_select;
+      palette_enable_q <= pixel_read | ring_select;
       palette_write_q <= ring_select & {CHANNELS{palette_write}};
-      palette_read_q <= pixel_select | (ring_select & {CHANNELS{~palette_write}});
+      palette_read_q <= pixel_read | (ring_select & {CHANNELS{~palette_write}});
     end
+  end
+
+  // In the low-power build a pixel reads no palette that already shows its word: the macro's
+  // output holds the last word read until the next read, and a write or test mode ends that.
+  if (LOW_POWER) begin : g_word_reuse
+    logic [3:0] word_held_q;
+
+    always_ff @(posedge clk) begin
+      if (!sram_rst_n || scan_mode) begin
+        word_held_q <= '0;
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (ring_select[c])
+            word_held_q[c] <= ~palette_write;
+          else if (pixel_select[c])
+            word_held_q[c] <= 1'b1;
+        end
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+      assign pixel_read[c] = pixel_select[c] & ~(word_held_q[c] & (pixel_counts[8*c +: 8] == palette_address_q[c]));
+    end
+  end else begin : g_every_read
+    assign pixel_read = pixel_select;
   end
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,6 @@
 module count_store #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LOW_POWER = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -126,10 +127,12 @@ module count_store #(
     );
 
     bank_sched #(
-      .LANES (LANES)
+      .LANES     (LANES),
+      .LOW_POWER (LOW_POWER)
     ) u_sched (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .sram_rst_n    (sram_rst_n),
       .slot_open     (slot_open),
       .slot_bank     (slot_bank),

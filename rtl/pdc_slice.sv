@@ -1,5 +1,11 @@
+// the testbench sets no parameter, so the low-power derivative's value can also come from a define
+`ifndef PDC_LOW_POWER
+`define PDC_LOW_POWER 1'b0
+`endif
+
 module pdc_slice #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LOW_POWER = `PDC_LOW_POWER
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,6 +66,7 @@ module pdc_slice #(
   logic [63:0]  sweep_cycles;
 
   count_store #(
+    .LOW_POWER (LOW_POWER),
     .LANES (LANES)
   ) u_store (
     .clk           (clk),
@@ -123,7 +130,9 @@ module pdc_slice #(
     .pixel_take   (pixel_take)
   );
 
-  compositor u_compositor (
+  compositor #(
+    .LOW_POWER (LOW_POWER)
+  ) u_compositor (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .sram_rst_n      (sram_rst_n),
