@@ -242,9 +242,9 @@ set leaf_nets [lmap {tap net} $tap_nets { if {[string match banks* $tap] || $tap
 set ring_net [[[$block findBTerm ring_clk] getNet] getName]
 set cluster_size 8
 clock_tree_synthesis -clk_nets [concat $gated_nets $ring_net] -sink_clustering_size $cluster_size \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -buf_list $leaf_buffers
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $cluster_size \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -buf_list $leaf_buffers
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement

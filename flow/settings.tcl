@@ -31,6 +31,8 @@ set dont_use {
   sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 set unit_period 11.428
+# a derivative may set the RTL's LOW_POWER parameter
+set low_power 0
 set func_sdc constraints/pdc_slice_func.sdc
 set shift_sdc constraints/pdc_slice_shift.sdc
 
@@ -117,6 +119,8 @@ set trim_taps 0
 set trim_tap_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set macro_skew_budget 10.0
+# buffers of the leaf trees under the taps and behind the clock gates
+set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # a grade may feed each bank tap from its channel's capture tap input (flow/cts.tcl)
 set share_capture_path 0
 # a grade may set the flops on the banks' A_DOUT nets in front of their pins (flow/place.tcl)
