@@ -42,8 +42,14 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(VARIANT)/*.sdc)) constraints/pdc_
 else
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 endif
-SETTINGS := flow/settings.tcl flow/load.tcl $(VARIANT_SETTINGS) $(wildcard $(basename $(VARIANT_SETTINGS))_*.tcl) flow/kit_rc.tcl
+# a derivative's settings may source another's, whose files count too
+VARIANT_PARENTS := $(shell sed -n 's|^source \(flow/[a-z0-9_]*\.tcl\)$$|\1|p' $(VARIANT_SETTINGS))
+SETTINGS := flow/settings.tcl flow/load.tcl $(VARIANT_SETTINGS) $(wildcard $(basename $(VARIANT_SETTINGS))_*.tcl) \
+  $(foreach parent,$(VARIANT_PARENTS),$(parent) $(wildcard $(basename $(parent))_*.tcl)) flow/kit_rc.tcl
 endif
+# the RTL's LOW_POWER parameter, as the derivative's settings give it
+LOW_POWER := $(if $(VARIANT_SETTINGS),$(shell sed -n 's/^set low_power \([01]\)$$/\1/p' $(VARIANT_SETTINGS)),)
+LOW_POWER := $(if $(LOW_POWER),$(LOW_POWER),0)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
 
@@ -143,11 +149,11 @@ check-kept-nets: $(DB_DIR)/synth.v $(DB_DIR)/placed.v
 # $(1) name of the folder under FLOW_BUILD, $(2) the netlist
 define eqcheck_rule
 $(FLOW_BUILD)/$(1).sum: $(2) FORCE
-	$$(call content_sum,$(2) $(RTL) tools/eqcheck_placed.yaml,$(EQCHECK) --version && $(GATESYN) --version)
+	$$(call content_sum,$(2) $(RTL) tools/eqcheck_placed.yaml,$(EQCHECK) --version && $(GATESYN) --version && echo LOW_POWER=$(LOW_POWER))
 
 $(FLOW_BUILD)/$(1)/passed: $(FLOW_BUILD)/$(1).sum
 	rm -rf $(realpath build)/$(notdir $(FLOW_BUILD))/$(1) && mkdir -p $(realpath build)/$(notdir $(FLOW_BUILD))/$(1)/in
-	$(GATESYN) ref --top pdc_slice -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top pdc_slice -G LANES=$(LANES) -G LOW_POWER=$(LOW_POWER) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(FLOW_BUILD)/$(1)/findings.txt -o $(FLOW_BUILD)/$(1)/in/ref.v $(RTL) > $(FLOW_BUILD)/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/ref.log; exit 1; }
 	python3 tools/strip_ports.py scan_out < $(2) > $(FLOW_BUILD)/$(1)/in/placed.v

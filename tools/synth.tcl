@@ -19,7 +19,7 @@ set_keep_registers
 # registers by their flat names.
 if {[info exists ::env(UNITS)]} {
   set_keep_hierarchy -all -across
-  read_rtl -top $design -parameter LANES=$lanes {*}[lsort [glob rtl/*.sv]]
+  read_rtl -top $design -parameter LANES=$lanes {*}[expr {$low_power ? {-parameter LOW_POWER=1} : {}}] {*}[lsort [glob rtl/*.sv]]
   synthesize -period $unit_period
   write_netlist -flat -paths $out/units.v
   set areas {}
@@ -36,7 +36,9 @@ if {[info exists ::env(UNITS)]} {
   exit
 }
 
-read_rtl -top $design -parameter LANES=$lanes {*}[lsort [glob rtl/*.sv]]
+set parameters [list -parameter LANES=$lanes]
+if {$low_power} { lappend parameters -parameter LOW_POWER=1 }
+read_rtl -top $design {*}$parameters {*}[lsort [glob rtl/*.sv]]
 read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out/stages
