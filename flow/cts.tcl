@@ -248,10 +248,54 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $cluster_size \
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
+
+# Leaf buffers that drive registers and macros alone are sized down, smallest first, as far as the
+# slew at their sinks stays within leaf_slew_limit and no sink arrives later than the latest one did,
+# so that insertion delay and the taps' balance stay as built. The tree builder sizes its leaves for
+# a sharp edge (about 30 ps with buf_16), which costs clock power and buys nothing here.
+proc register_sinks {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load findITerm GCLK] ne "NULL" || (![[$load getMaster] isSequential] && ![[$load getMaster] isBlock])} { return "" }
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+  return $pins
+}
+proc worst_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])} }]
+}
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set leaf_resized {}
+if {$leaf_slew_limit > 0} {
+  set leaf_goal [latest_arrival [all_registers -clock_pins -clock clk]]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set pins [register_sinks $inst]
+    if {![llength $pins]} continue
+    set original [$inst getMaster]
+    foreach name $leaf_buffers {
+      set master [$db findMaster $name]
+      if {[$master getArea] >= [$original getArea]} break
+      $inst swapMaster $master
+      if {[worst_slew $pins] <= $leaf_slew_limit && [latest_arrival $pins] <= $leaf_goal} {
+        dict incr leaf_resized "[$original getName] to $name"
+        break
+      }
+      $inst swapMaster $original
+    }
+  }
+}
 set leaves_built [clock seconds]
 
 set summary [open $stage_reports/cts_summary.txt w]
 clock_summary $summary "leaf trees" slow
+if {[dict size $leaf_resized]} {
+  puts $summary "leaf buffers sized down within [format %.3f $leaf_slew_limit] ns of slew: [join [lmap {change count} $leaf_resized { string cat $count " " $change }] {, }]"
+}
 
 # tap that feeds a clock pin, up through the leaf tree and the clock gates
 proc feeding_tap {iterm} {

@@ -121,6 +121,8 @@ set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set macro_skew_budget 10.0
 # buffers of the leaf trees under the taps and behind the clock gates
 set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a derivative may size leaf buffers down to this slew at their sinks (flow/cts.tcl); 0 turns it off
+set leaf_slew_limit 0
 # a grade may feed each bank tap from its channel's capture tap input (flow/cts.tcl)
 set share_capture_path 0
 # a grade may set the flops on the banks' A_DOUT nets in front of their pins (flow/place.tcl)
