@@ -352,7 +352,7 @@ proc pad_tap {tap count {master ""}} {
 set pads {}
 set pad_delays {}
 set lane_taps [lmap tap [dict keys $tap_pins] { if {[string match *_banks* $tap] || [string match *_palettes $tap]} continue; set tap }]
-set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }]]
+set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }] $tap_goal_floor]
 set pad_delay $first_pad_delay
 dict for {tap pins} $tap_pins {
   dict set pads $tap {}
@@ -403,7 +403,7 @@ if {$share_capture_path} {
   detailed_placement
   estimate_parasitics -placement
   # the trunk lost the bank taps' load, so the goal is taken again
-  set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }]]
+  set goal [tcl::mathfunc::max {*}[lmap tap $lane_taps { latest [dict get $tap_pins $tap] }] $tap_goal_floor]
   pad_rounds $lane_taps
 } else {
   pad_rounds [dict keys $tap_pins]

@@ -119,8 +119,13 @@ set trim_taps 0
 set trim_tap_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set macro_skew_budget 10.0
+# the taps are balanced to the latest lane tap, or to this arrival (ns, slow) where it is later
+set tap_goal_floor 0.0
 # buffers of the leaf trees under the taps and behind the clock gates
 set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a derivative may be held to another's mean register arrival of clk (func, slow) by the own clock check
+set clock_mean_reference ""
+set clock_mean_tolerance 0.1
 # a derivative may size leaf buffers down to this slew at their sinks (flow/cts.tcl); 0 turns it off
 set leaf_slew_limit 0
 # a grade may feed each bank tap from its channel's capture tap input (flow/cts.tcl)

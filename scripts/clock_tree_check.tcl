@@ -8,6 +8,11 @@ set max_skew 0.7
 set modes [list func $func_sdc shift $shift_sdc]
 if {[info exists ::env(CLOCK_SDC)]} { set modes [list func $::env(CLOCK_SDC) shift $::env(CLOCK_SDC)] }
 set corners {slow typ fast}
+# a derivative that stands in for another may be held to that one's register mean (the spine's aim)
+set mean_reference $clock_mean_reference
+if {[info exists ::env(CLOCK_MEAN_REFERENCE)]} { set mean_reference $::env(CLOCK_MEAN_REFERENCE) }
+set mean_tolerance $clock_mean_tolerance
+set mean_judged 0
 
 # one session for each mode and corner, each printing a row
 if {![info exists ::env(CLOCK_CORNER)]} {
@@ -59,8 +64,19 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         format %.3f $value
       }]
     }
+    set mean_verdict ""
+    if {$mean_reference ne "" && $mode eq "func" && $corner eq $judged_corner && $clock eq $judged_clock} {
+      set off [expr {$register_mean eq "-" ? "inf" : abs($register_mean - $mean_reference)}]
+      set mean_verdict [expr {$off <= $mean_tolerance ? "pass" : "FAIL"}]
+      if {$mean_verdict eq "FAIL"} { set failed 1 }
+      incr mean_judged
+    }
     if {$register_mean ne "-"} { set register_mean [format %.3f $register_mean] }
-    puts [format "%-6s %-5s %-9s %6d %9s %9s %9s %7s %14s" $mode $corner $clock $ports {*}$figures $register_mean]
+    puts [format "%-6s %-5s %-9s %6d %9s %9s %9s %7s %14s  %s" $mode $corner $clock $ports {*}$figures $register_mean $mean_verdict]
+  }
+  if {$mean_reference ne ""} {
+    puts "register mean of $judged_clock in func at the $judged_corner corner: within $mean_tolerance ns of $mean_reference ns"
+    if {$mean_judged != 1} { puts "clock tree check: the register mean was judged $mean_judged times"; set failed 1 }
   }
 
   if {[llength $rows] != 2 * [dict size $modes] * [llength $corners] || $judged != [dict size $modes]} {
