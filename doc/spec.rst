@@ -1659,20 +1659,54 @@ Palette words reused
 
 A palette's output holds the last word read until the next read: the macro's datasheet shows
 ``A_DOUT`` unchanged through a cycle with ``A_MEN`` low, and a write without ``A_REN`` leaves it
-too. Each channel keeps one flag, set when a read is issued at the macro's pins (a pixel's, or a
+too. By the typical Liberty a read costs 26.0 pJ at ``A_CLK`` and a cycle with ``A_MEN`` low
+nothing there, while each address or data pin that toggles costs 0.01 to 0.12 pJ, so the
+palettes' power follows their read count. Each channel keeps one flag, set when a read is issued at the macro's pins (a pixel's, or a
 ring read) and cleared by a ring write to that palette, by the palette reset and in test mode
 (``scan_mode``, where the macro's enable is held off). A pixel whose count for the channel equals
 the address register, while the flag is set, issues no read: the enable and read pin registers
 stay low and the address register keeps its value. The pixel's word then lands in the capture
 registers two cycles later exactly as a read would have put it there, so every port is unchanged
-cycle for cycle. The comparison is eight bits a channel in front of the enable pin registers, on
+cycle for cycle.
+
+The test is made in the cycle in which the pixel is taken, from the address register and the flag
+as they stand in that cycle, and the flag changes at the edge that loads an access into the pin
+registers. A pixel and a ring access never issue in the same cycle, since a pixel is taken only
+while no ring access is asked for, and no decision outlives its cycle: a stall (``admit`` low)
+takes no pixel. Three cases show the order:
+
+.. list-table:: Ring accesses beside reused words
+   :header-rows: 1
+
+   * - case
+     - sequence
+     - outcome
+   * - write to the held address
+     - pixel with count 0x2A taken in cycle t; ring write to 0x2A taken in t+1; pixel with count
+       0x2A in t+2
+     - the write clears the flag at the end of t+1, so the second pixel reads at the pins in t+3,
+       after the write at t+2, and gets the new word
+   * - write elsewhere
+     - as above with the write to 0x10 and the second pixel's count 0x10
+     - the address register holds 0x10 and the flag is clear, so the pixel reads
+   * - ring read between pixels
+     - pixel 0x2A in t; ring read of 0x55 in t+1; pixel 0x2A in t+2
+     - the address register holds 0x55, so the pixel reads 0x2A again
+
+A differential testbench (``make check-palette-reuse``) runs the compositor at both values of the
+parameter on the same random but legal inputs, with ring writes and reads at every offset from
+four cycles before to four cycles after a pixel, palette and core resets and ``scan_mode``, and
+compares every output in every cycle; a kept case without the clear on a ring write must fail it. The comparison is eight bits a channel in front of the enable pin registers, on
 the pixel issue path, which has over 1 ns of setup margin at the slow corner. The SRAM inputs and
 their pin registers are unchanged, so hold at the fast corner is unchanged.
 
 Bank pin registers
 ~~~~~~~~~~~~~~~~~~
 
-Each bank's address and data pin registers get a clock gate of their own (``sg13g2_slgcp_1``,
+The registers group of the command's report holds each flop's internal power, clock pin included,
+and an ungated pin register draws about 3.8 uW (43 fJ a cycle) in the baseline, so the saving
+follows the share of cycles in which its gate stays shut. Each bank's address and data pin
+registers get a clock gate of their own (``sg13g2_slgcp_1``,
 test enable ``scan_en``): the data registers' gate opens on a write or while the store clears,
 the address registers' gate on any access or while clearing. Their enables and data are
 unchanged, so each register holds exactly the base's value in every cycle. The gates' enables
@@ -1685,13 +1719,23 @@ arrivals stay within the tap's balance.
 Clock tree
 ~~~~~~~~~~
 
-The trunk, its taps and the macro taps are the compact's. The leaf trees under the lane and east
-taps and behind every clock gate are built of sg13g2_buf_2 to sg13g2_buf_8, in clusters of at
-most 8 sinks as before (the Liberty fan-out limit). Smaller leaf buffers add delay at the leaves;
-the compact's latest sink arrives at 2.852 ns against the 3.0 ns limit, so the clock tree stage
-is judged by the own clock check's insertion and skew before routing. If the latest arrival
-passes 2.9 ns, buf_8 is kept for the upper leaf levels. The taps are balanced to the latest lane
-tap as in the compact, so the skew limit is met the same way.
+The trunk, its taps and the macro taps are the compact's. The tree builder gives the leaf trees
+under the lane and east taps and behind every clock gate a buf_16 for clusters of four to eight
+registers whatever buffer list it is given (1,449 buf_16 in the first build), since it sizes the
+leaves for an edge of about 30 ps. After the tree is built, each leaf buffer that drives register or
+SRAM clock pins alone is sized down, smallest cell first, to the first of buf_2, buf_4 and buf_8
+that keeps the slew at its sinks within 0.15 ns (slow corner) and no sink later than the latest
+arrival before the step. A leaf that drives a clock gate is left as built, because the registers
+behind the gate are not in view of that test. The insertion delay is thus not raised by the step,
+and the early leaves come later, which the taps' pads would otherwise have had to supply.
+
+The taps are then balanced as in the compact, but to the compact's latest arrival (2.92 ns at the
+clock-tree stage) where the latest lane tap comes earlier, so that the derivative's mean register
+arrival stays where the chip's spine expects the compact's. The own clock check holds the mean
+register arrival of ``clk`` (func mode, slow corner, sign-off's parasitics) within 0.1 ns of the
+compact's 2.747 ns, besides the limits of 3.0 ns and 0.7 ns; a kept case with another reference
+must fail it. The gated bank pin registers add sixteen gates in front of about 600 registers, whose
+branches the tree builder balances with the rest of their tap.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
