@@ -97,6 +97,8 @@ module compositor #(
 
   // In the low-power build a pixel reads no palette that already shows its word: the macro's
   // output holds the last word read until the next read, and a write or test mode ends that.
+  // scan_mode also blocks the reuse in its own cycle, because it blocks the macro read that the
+  // flag already counts as done.
   if (LOW_POWER) begin : g_word_reuse
     logic [3:0] word_held_q;
 
@@ -114,7 +116,7 @@ module compositor #(
     end
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign pixel_read[c] = pixel_select[c] & ~(word_held_q[c] & (pixel_counts[8*c +: 8] == palette_address_q[c]));
+      assign pixel_read[c] = pixel_select[c] & ~(word_held_q[c] & ~scan_mode & (pixel_counts[8*c +: 8] == palette_address_q[c]));
     end
   end else begin : g_every_read
     assign pixel_read = pixel_select;
