@@ -19,11 +19,11 @@ CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(BANK).v $(KIT)/sg13g2_sram/verilog/$(PALETTE).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SIMULATE = timeout 1800 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top x_after_reset --seed 1 --threads 4 --build-threads 4
+SIMULATE = timeout 1800 $(POPPY) sim -DFUNCTIONAL $(RTL_DEFINES) -nospecify --timescale 1ns/1ps --top x_after_reset --seed 1 --threads 4 --build-threads 4
 OPENROAD_CHECK = timeout 3600 $(OPENROAD) -no_init -no_splash -exit
 PYTHON_CHECK = timeout 3600 $(PYTHON_EXE)
 
-.PHONY: own-checks check-scan check-scan-bad check-x check-x-bad check-clock check-clock-bad \
+.PHONY: own-checks check-scan check-scan-bad check-x check-x-bad check-clock check-clock-bad check-clock-mean-bad \
   check-outline check-outline-bad check-tm2 check-tm2-bad
 .NOTPARALLEL: own-checks
 
@@ -69,7 +69,7 @@ check-x-bad:
 
 # the register ring through two slices in a chain, the bench as ring controller
 RING_PAIR_SOURCES := $(SRAM_MODELS) $(CLOCK_GATE_MODEL) tb/ring_pair_tb.sv
-RING_PAIR_SIM = timeout 600 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top ring_pair_tb --seed 1 \
+RING_PAIR_SIM = timeout 600 $(POPPY) sim -DFUNCTIONAL $(RTL_DEFINES) -nospecify --timescale 1ns/1ps --top ring_pair_tb --seed 1 \
   --threads 4 --build-threads 4
 
 .PHONY: check-ring-pair check-ring-pair-bad
@@ -102,7 +102,7 @@ SRAM_PIN_DIR := $(CHECK_DIR)/sram_pins
 SRAM_PIN_RUNS := workload palette_ring compose reset_core reset_palette scan_mode
 SRAM_PIN_SYNTH ?= $(DB_DIR)/synth.v
 SRAM_PIN_FINAL ?= $(DB_DIR)/final.v
-SRAM_PIN_SIM = timeout 900 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top pdc_slice_tb --seed 1
+SRAM_PIN_SIM = timeout 900 $(POPPY) sim -DFUNCTIONAL $(RTL_DEFINES) -nospecify --timescale 1ns/1ps --top pdc_slice_tb --seed 1
 
 # $(1) folder, $(2) design and cell models, $(3) bench folder. A run passes only with all twelve macros checked.
 define sram_pin_runs
@@ -186,6 +186,14 @@ check-clock-bad:
 	! CLOCK_DEF=$(CASES)/clock_tree/design.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc \
 	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_bad/check.log 2>&1
 	grep -E "^(func|shift) +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_bad/check.log | wc -l | grep -qx 2
+
+# the mean-arrival rule of a derivative that has one: a reference 0.3 ns away must fail it
+check-clock-mean-bad:
+	@mkdir -p $(CHECK_DIR)/clock_mean_bad
+	reference=$$(sed -n 's/^set clock_mean_reference \([0-9.]*\)$$/\1/p' $(VARIANT_SETTINGS)); test -n "$$reference"; \
+	! CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MEAN_REFERENCE=$$(awk -v mean=$$reference "BEGIN { print mean - 0.3 }") \
+	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_mean_bad/check.log 2>&1
+	grep -E "^func +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_mean_bad/check.log
 
 # utilization and aspect of the outline
 check-outline:

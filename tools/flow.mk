@@ -50,6 +50,8 @@ endif
 # the RTL's LOW_POWER parameter, as the derivative's settings give it
 LOW_POWER := $(if $(VARIANT_SETTINGS),$(shell sed -n 's/^set low_power \([01]\)$$/\1/p' $(VARIANT_SETTINGS)),)
 LOW_POWER := $(if $(LOW_POWER),$(LOW_POWER),0)
+# RTL simulations take it by the define, since the testbenches set no parameter
+RTL_DEFINES := $(if $(filter 1,$(LOW_POWER)),-DPDC_LOW_POWER=1)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl
 
