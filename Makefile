@@ -18,6 +18,9 @@ include tools/flow.mk
 -include tools/views.mk
 -include tools/checks.mk
 -include tools/eco.mk
+-include tools/power.mk
+-include tools/diff.mk
+-include tools/chain.mk
 
 .PHONY: help model ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco ci signoff signoff-run signoff-spef feeds views eco-sources \
   views-eco signoff-spef-eco signoff-inputs-check check-release-files
@@ -249,6 +252,70 @@ check-lef-compact-bad: views-compact
 ci-compact: compact-synth-check
 	$(MAKE) place equivalence VARIANT=$(COMPACT_NAME)
 	signoff run $(COMPACT_CONFIG) --early build/pdc_slice_$(COMPACT_NAME)/placed.def -j 4 --out build/signoff/ci-compact-early
+
+# The low-power derivative: the compact derivative's outline, pins and constraints with the RTL's
+# LOW_POWER parameter at 1 and smaller leaf clock buffers (flow/lowpower.tcl), in folders of its own.
+LOWPOWER_NAME := lowpower
+LOWPOWER_CONFIG := signoff/pdc_slice_lowpower.toml
+LOWPOWER_VIEWS := build/views_$(LOWPOWER_NAME)
+LOWPOWER_CHECKS := build/checks_$(LOWPOWER_NAME)
+SIGNOFF_LOWPOWER_SPEF := build/signoff/pdc_slice_$(LOWPOWER_NAME)/parasitics
+SIGNOFF_LOWPOWER_INPUTS := build/signoff/inputs_$(LOWPOWER_NAME).sha256
+
+.PHONY: lowpower lowpower-place lowpower-power views-lowpower signoff-lowpower signoff-spef-lowpower \
+  own-checks-lowpower check-lef-lowpower check-lef-lowpower-bad ci-lowpower
+
+lowpower:
+	$(MAKE) gds placed-picture backend-pictures VARIANT=$(LOWPOWER_NAME)
+
+lowpower-place:
+	$(MAKE) place placed-picture VARIANT=$(LOWPOWER_NAME)
+
+# power with the workload's activity at placement, clock tree and routing
+lowpower-power:
+	$(MAKE) power-place power-cts power-final VARIANT=$(LOWPOWER_NAME)
+
+views-lowpower:
+	$(MAKE) views-base VARIANT=$(LOWPOWER_NAME) VIEWS_DIR=$(LOWPOWER_VIEWS) VIEW_CONFIG=$(LOWPOWER_CONFIG)
+
+signoff-lowpower:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) > $(SIGNOFF_LOWPOWER_INPUTS)
+	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_$(LOWPOWER_NAME).log 2>&1; \
+	  status=$$?; tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_$(LOWPOWER_NAME).log; exit $$status
+
+signoff-spef-lowpower:
+	mkdir -p $(LOWPOWER_CHECKS)/spef
+	cp $(SIGNOFF_LOWPOWER_SPEF)/slow_1p08V_125C.spef $(LOWPOWER_CHECKS)/spef/slow.spef
+	cp $(SIGNOFF_LOWPOWER_SPEF)/typ_1p20V_25C.spef $(LOWPOWER_CHECKS)/spef/typ.spef
+	cp $(SIGNOFF_LOWPOWER_SPEF)/fast_1p32V_m40C.spef $(LOWPOWER_CHECKS)/spef/fast.spef
+
+# the own checks as on the compact, with the mean-arrival rule and its kept case, the differential
+# test of the palette word reuse, and the abstract against the compact's with no difference allowed
+own-checks-lowpower:
+	$(MAKE) own-checks check-clock-mean-bad VARIANT=$(LOWPOWER_NAME) OUTLINE_BAD_FAILS="die_width band"
+	$(MAKE) check-palette-reuse check-palette-reuse-bad check-lef-lowpower check-lef-lowpower-bad
+
+check-lef-lowpower: views-compact views-lowpower
+	python3 scripts/lef_compare.py $(COMPACT_VIEWS)/pdc_slice.lef $(LOWPOWER_VIEWS)/pdc_slice.lef
+
+# kept cases: a west pin and a north pin moved along their edges by one site each
+check-lef-lowpower-bad: views-lowpower
+	@mkdir -p $(LOWPOWER_CHECKS)/lef_bad
+	for pin in inc_valid ring_clk; do \
+	  python3 tests/cases/lef_moved_pin/generate.py $(LOWPOWER_VIEWS)/pdc_slice.lef $(LOWPOWER_CHECKS)/lef_bad/$$pin.lef $$pin || exit 1; \
+	  ! python3 scripts/lef_compare.py $(COMPACT_VIEWS)/pdc_slice.lef $(LOWPOWER_CHECKS)/lef_bad/$$pin.lef \
+	    > $(LOWPOWER_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	  cat $(LOWPOWER_CHECKS)/lef_bad/$$pin.log; \
+	  grep -q "^DIFF pin $$pin: moved" $(LOWPOWER_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	  grep -q "^LEF comparison FAIL: 1 differences$$" $(LOWPOWER_CHECKS)/lef_bad/$$pin.log || exit 1; \
+	done
+
+# CI: the derivative through global placement, its equivalence with the RTL at LOW_POWER = 1, and its
+# constraints and taps
+ci-lowpower:
+	$(MAKE) place equivalence VARIANT=$(LOWPOWER_NAME)
+	signoff run $(LOWPOWER_CONFIG) --early build/pdc_slice_$(LOWPOWER_NAME)/placed.def -j 4 --out build/signoff/ci-lowpower-early
 
 # ECO revisions: the base sources with the patches of eco/ applied in order, rev1 after ECO 1 and
 # rev2 after both. Files whose content is unchanged keep their dates.
