@@ -97,8 +97,8 @@ close $handle
 close $table
 if {$rows != [dict size $masters]} { stage_fail "the instance report has $rows rows for [dict size $masters] instances" }
 
-# Sign-off's sequential group matched only with every register clock pin at its clock's full rate,
-# so that figure is reported beside the simulated one. It never counts the flops' clock gating.
+# Sign-off charges every register clock pin at its clock's full rate, also behind a clock gate
+# (run r18), so that figure is reported beside the simulated one.
 foreach clock [lmap clock [all_clocks] { get_property $clock name }] {
   set clock_pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {

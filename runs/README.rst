@@ -199,6 +199,16 @@ derates and the specification's uncertainty.
      -
      - DRC clean (release runs)
      -
+   * - r18
+     - dd93142
+     - the flow's power of r16's compact layout at placement, clock tree and routing: 47.74 mW
+       simulated and 55.88 mW with register clock pins at full rate, against sign-off's 55.51 mW
+     -
+     -
+     -
+     -
+     -
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14) and of the compact derivative (r16),
