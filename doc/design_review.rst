@@ -411,3 +411,126 @@ cells (13% of the cell area), which the derivative's east end and west margin ta
      - low
      - Stated as 26 rows.
      - none needed
+
+Low-power derivative
+--------------------
+
+The specification's section on the low-power derivative was reviewed before its layout was
+signed off, by reviewers who had only the requirements and the specification. The first report
+was cut off after its third finding (it announced two high, eight medium and four low findings,
+of which the rest were lost), so a second reviewer, also new to the design, worked the revised
+section through again. A differential testbench of the compositor at both values of the
+parameter found a fault that neither review had shown (L4).
+
+.. list-table:: Review cases of the low-power derivative
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - A ring write to the held address, a write to another address and a ring read between two
+       pixels: the section did not say in which cycle the flag is cleared and the test is made,
+       so a pixel after a write could reuse the old word.
+     - high
+     - The section states that the test uses the address register and flag of the pixel's own
+       cycle, that the flag changes at the edge that loads an access into the pin registers, and
+       that a pixel and a ring access never issue together; the three cases are worked through.
+     - ``make check-palette-reuse`` (ring writes and reads at every offset of -4 to +4 cycles,
+       over 5,000 writes to the held word) and its kept case, which must fail
+   * - L2
+     - The chip's spine is balanced to the compact's mean arrival; smaller leaves and sixteen new
+       gates move the derivative's, and nothing bounded it.
+     - high
+     - The taps are balanced to the compact's latest arrival (2.92 ns at the clock-tree stage),
+       and the own clock check holds the mean register arrival within 0.1 ns of the compact's
+       2.747 ns, with a kept case 0.3 ns away that must fail.
+     - ``make own-checks-lowpower`` (check-clock, check-clock-mean-bad)
+   * - L3
+     - The palette and pin-register savings had no basis in the libraries, and the budget's
+       margin at its low end came from the leaf measure alone.
+     - medium
+     - The section gives the Liberty energies (26.0 pJ a read, none with ``A_MEN`` low; 43 fJ a
+       cycle for an ungated pin register), and the budget is judged by the flow's power with the
+       workload's activity at the clock-tree stage.
+     - flow power reports of run r18
+   * - L4
+     - A ``scan_mode`` pulse of one cycle with a pixel in flight: the flag counted a read as done
+       that ``scan_mode`` blocked at the macro, and the next pixel reused a word the macro had not
+       read (63 differences in 432,832 cycles, the colour at ``out_color`` 44551c against
+       2e362d).
+     - high
+     - The reuse is also blocked while ``scan_mode`` is high in the pixel's own cycle.
+     - ``make check-palette-reuse`` (one-cycle pulses included)
+   * - L5
+     - Palette energy from the read count (98,544 reads at 26.0 pJ, 1.85 mW a palette) does not
+       match the baseline's 1.51 mW.
+     - medium
+     - The report weighs the read energy by the share of time the read condition holds at the
+       pins, not by counted reads; the budget now takes the saving from the flow's report on the
+       derivative's own clock tree (palettes 6.06 to 0.93 mW).
+     - flow power at the clock-tree stage, run r18
+   * - L6
+     - Layout alone could save up to 6.7 mW if every repair and hold cell went, so "cannot reach
+       the goal" was a judgement.
+     - medium
+     - A layout-only build (the derivative's clock tree with ``LOW_POWER`` at 0) is measured at
+       the clock-tree stage and recorded beside the derivative.
+     - run r18 (layout-only study)
+   * - L7
+     - The palette address register could load during a stall and break the reuse test.
+     - medium
+     - It loads only with a taken pixel or a ring access (the base's RTL), which the section now
+       states.
+     - ``make check-palette-reuse`` (8,907 stalls)
+   * - L8
+     - Leaf sizing could slow an SRAM tap and take the banks' lead over their capture registers.
+     - medium
+     - Only leaves that drive register clock pins alone are sized; the SRAM taps have no leaf
+       buffer and keep the compact's lead.
+     - ``flow/cts.tcl`` (the sizing's own test); sign-off hold at the fast corner
+   * - L9
+     - The mean window could not be held if every sink may rise to the latest arrival.
+     - medium
+     - The taps are balanced to the compact's arrival, and the own clock check judges the mean;
+       if it fails, the tap floor is lowered.
+     - ``make own-checks-lowpower``
+   * - L10
+     - The gates' enable timing and the compare's setup and hold had no figures.
+     - medium / low
+     - The section cites the first routed layout: 4.44 ns for the worst gate enable, 5.97 ns of
+       setup and 0.42 ns of hold at the enable pin registers.
+     - run r18; sign-off slack
+   * - L11
+     - Four new flag flops change the scan chains, and a shift without a reset leaves flags set.
+     - medium
+     - The cycle-for-cycle claim covers functional operation from reset; the chains are the
+       derivative's own and the own scan check shifts through them; test mode is left through
+       the resets, which clear the flags as every other register.
+     - ``make own-checks-lowpower`` (check-scan)
+   * - L12
+     - The gate enable might be the clear state's register rather than the base's load condition.
+     - low
+     - The section gives each enable term for term; the registers keep their multiplexers.
+     - the testbench at ``LOW_POWER`` 1 (reset runs); equivalence of the placed netlist with the
+       RTL at that value
+   * - L13
+     - The frozen RTL is edited, and the ECO patches touch the same files.
+     - medium
+     - Not adopted. The derivative's changes sit behind one parameter whose default keeps every
+       released synthesized netlist byte for byte, as the release asks; the ECO patches were
+       rebased onto it with the same changes, and the ECO revisions' synthesized netlists and
+       layouts rebuild byte for byte.
+     - ``make check-release-files`` at the end of ``make signoff``
+   * - L14
+     - "Palette reset" was not defined, nor the flag's priorities.
+     - low
+     - Named (``sram_rst_n``) and ordered in the section.
+     - section text
+
+The plan was also wrong in one point of its own: the tree builder takes a buffer list but still
+gives clusters of four to eight registers a buf_16 (1,449 in the first build with buf_16 left out of
+the list), so the leaf measure became a sizing step after the tree rather than a list.

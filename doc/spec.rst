@@ -1649,8 +1649,8 @@ flow adds for slew, load and timing, and what sizing could take from them is a f
 The decay lanes' capture and stage registers (2.7 mW) already sit behind clock gates that open on
 valid stages. The scheduler's in-flight entries
 (``entry_hits``, ``entry_address``, 880 bits, 3.3 mW) shift every cycle whether valid or not;
-holding them while invalid would leave other values in them than the base has, which the
-equivalence with the base's register values could no longer prove, so they stay as they are.
+holding them while invalid would leave other values in them than the base has in idle cycles,
+and the two chosen measures already reach the goal, so they stay as they are.
 Bank writes whose data equal the stored word (14 to 36% of writes) could be dropped too, but the
 stored word is not in the pipeline at the write stage and 64 more bits a bank would be needed.
 
@@ -1671,7 +1671,16 @@ cycle for cycle.
 
 The test is made in the cycle in which the pixel is taken, from the address register and the flag
 as they stand in that cycle, and the flag changes at the edge that loads an access into the pin
-registers. A pixel and a ring access never issue in the same cycle, since a pixel is taken only
+registers. The address register loads only with a pixel that is taken or a ring access, and holds
+through stalls, so it always holds the address of the last access. The flag is cleared by the
+palette reset (``sram_rst_n``, at a clock edge) and while ``scan_mode`` is high, before anything
+else; otherwise a ring access sets it to the inverse of its write bit, and a pixel that reads sets
+it. ``scan_mode`` also blocks the reuse in its own cycle, because it blocks the macro read that the
+flag already counts as done. After a scan shift the flags hold shifted values like every other
+register, and the core and palette resets that follow test mode clear them, as they must clear the
+rest of the block. In the first routed layout (run r18) the compare adds 0.4 ns to the path into the
+enable pin registers, which keeps 5.97 ns of setup at the slow corner, and the new short path from
+the flags to those registers keeps 0.42 ns of hold at the fast corner. A pixel and a ring access never issue in the same cycle, since a pixel is taken only
 while no ring access is asked for, and no decision outlives its cycle: a stall (``admit`` low)
 takes no pixel. Three cases show the order:
 
@@ -1708,11 +1717,15 @@ and an ungated pin register draws about 3.8 uW (43 fJ a cycle) in the baseline, 
 follows the share of cycles in which its gate stays shut. Each bank's address and data pin
 registers get a clock gate of their own (``sg13g2_slgcp_1``,
 test enable ``scan_en``): the data registers' gate opens on a write or while the store clears,
-the address registers' gate on any access or while clearing. Their enables and data are
-unchanged, so each register holds exactly the base's value in every cycle. The gates' enables
+the address registers' gate on any access or while clearing. Each gate's enable is
+the base's load condition term for term (``clearing | write_select[b]`` for the data,
+``clearing | write_select[b] | read_select[b]`` for the address, all combinational in the same
+cycle), and the registers keep their data multiplexers, so each register holds exactly the base's
+value in every cycle, the first clear cycle after reset included. The gates' enables
 come from the slot grant and the write stage (``write_select``, ``read_select``), which must
 reach the gate before the clock edge at the gate, about one leaf earlier than at the registers;
-sign-off and the flow time these clock-gating checks. The clock tree balances the gated
+sign-off and the flow time these clock-gating checks. In run r18 the worst of them keeps 4.44 ns at
+the slow corner. The clock tree balances the gated
 registers with the others. The SRAM inputs' hold does not change, because the registers' clock
 arrivals stay within the tap's balance.
 
@@ -1722,11 +1735,12 @@ Clock tree
 The trunk, its taps and the macro taps are the compact's. The tree builder gives the leaf trees
 under the lane and east taps and behind every clock gate a buf_16 for clusters of four to eight
 registers whatever buffer list it is given (1,449 buf_16 in the first build), since it sizes the
-leaves for an edge of about 30 ps. After the tree is built, each leaf buffer that drives register or
-SRAM clock pins alone is sized down, smallest cell first, to the first of buf_2, buf_4 and buf_8
+leaves for an edge of about 30 ps. After the tree is built, each leaf buffer that drives register clock
+pins alone is sized down, smallest cell first, to the first of buf_2, buf_4 and buf_8
 that keeps the slew at its sinks within 0.15 ns (slow corner) and no sink later than the latest
 arrival before the step. A leaf that drives a clock gate is left as built, because the registers
-behind the gate are not in view of that test. The insertion delay is thus not raised by the step,
+behind the gate are not in view of that test, and the SRAM taps drive their macros' pins with no
+leaf buffer, so their lead over the capture registers is the compact's. The insertion delay is thus not raised by the step,
 and the early leaves come later, which the taps' pads would otherwise have had to supply.
 
 The taps are then balanced as in the compact, but to the compact's latest arrival (2.92 ns at the
@@ -1745,6 +1759,11 @@ and the compact's 0.065% (run r16) sits far below the 3% limit.
 
 Function and checks
 ~~~~~~~~~~~~~~~~~~~
+
+Port behaviour is the base's cycle for cycle in functional operation, from reset. The scan chains
+are the derivative's own: the four flags add four scan flops, chains are stitched by location as in
+the compact, and the flow's chain report gives their lengths, which the own scan check shifts
+through.
 
 The testbench runs at the derivative's value (``PDC_LOW_POWER``) with every run, coverage and
 mutants, and checks every port cycle for cycle against the reference model, as at the base's

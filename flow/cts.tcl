@@ -249,7 +249,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 
-# Leaf buffers that drive registers and macros alone are sized down, smallest first, as far as the
+# Leaf buffers that drive registers alone are sized down, smallest first, as far as the
 # slew at their sinks stays within leaf_slew_limit and no sink arrives later than the latest one did,
 # so that insertion delay and the taps' balance stay as built. The tree builder sizes its leaves for
 # a sharp edge (about 30 ps with buf_16), which costs clock power and buys nothing here.
@@ -258,7 +258,7 @@ proc register_sinks {inst} {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
-    if {[$load findITerm GCLK] ne "NULL" || (![[$load getMaster] isSequential] && ![[$load getMaster] isBlock])} { return "" }
+    if {[$load findITerm GCLK] ne "NULL" || ![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} { return "" }
     lappend pins [sta::db_to_sta_pin $iterm]
   }
   return $pins
