@@ -1,0 +1,101 @@
+# proofs from each routed netlist back to its RTL; included by the top Makefile after eco.mk
+
+CHAIN_DIR := $(FLOW_BUILD)/chain
+ECO_CHAIN_DIR := $(ECO_DIR)/chain
+CHAIN_LIBS := $(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))
+ECO_RTL_COPY := $(ECO_DIR)/rev2/rtl
+ECO_SYNTH := $(ECO_DIR)/rev2/synth.v
+ECO_STAGES := $(ECO_DIR)/rev2/synth/stages
+ECO_ROUTED := $(ECO_DIR)/eco2/final.v
+WEIGHT_CASE := tests/cases/weight_product_gate
+
+.PHONY: equivalence-chain equivalence-chain-eco equivalence-chain-bad equivalence-chain-all
+.NOTPARALLEL: equivalence-chain equivalence-chain-eco equivalence-chain-all
+
+# The netlists are read by content alone and never named as prerequisites, so that no proof can
+# start the layout's stages. The RTL proof of flow.mk needs its netlist as a prerequisite, so it
+# gets a copy.
+$(CHAIN_DIR)/placed.v: FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(DB_DIR)/placed.v $@ || cp $(DB_DIR)/placed.v $@
+
+$(eval $(call eqcheck_rule,chain/rtl_placed,$(CHAIN_DIR)/placed.v))
+
+# inputs of a netlist proof: $(1) folder, $(2) golden, $(3) candidate, $(4) job, $(5) outputs taken off both
+define chain_inputs
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 tools/strip_ports.py $(5) < $(2) > $(1)/in/golden.v
+	python3 tools/strip_ports.py $(5) < $(3) > $(1)/in/candidate.v
+	sed 's|@LIBS@|$(CHAIN_LIBS)|' $(4) > $(1)/job.yaml
+endef
+
+# eqcheck refuses paths through the build link, so it runs in the real folder
+define netlist_proof
+$(1).sum: FORCE
+	$$(call content_sum,$(2) $(3) $(4) $(SLOW_LIBS) tools/strip_ports.py,$(EQCHECK) --version && echo outputs off: $(5))
+
+$(1)/passed: $(1).sum
+	$(call chain_inputs,$(1),$(2),$(3),$(4),$(5))
+	cd -P $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	@grep "Verdict:" $(1)/eqcheck.log
+	grep -q "Verdict: EQUIVALENT (exit 0): .* register by register" $(1)/eqcheck.log
+	touch $$@
+endef
+
+# placed against routed, registers paired and scan chains compared
+$(eval $(call netlist_proof,$(CHAIN_DIR)/placed_routed,$(DB_DIR)/placed.v,$(DB_DIR)/final.v,tools/eqcheck_routed.yaml,))
+
+CHAIN_LINKS := $(CHAIN_DIR)/rtl_placed $(CHAIN_DIR)/placed_routed
+equivalence-chain: $(addsuffix /passed,$(CHAIN_LINKS))
+	python3 tools/chain_summary.py $(CHAIN_LINKS) > $(CHAIN_DIR)/summary.txt; status=$$?; cat $(CHAIN_DIR)/summary.txt; exit $$status
+
+# ECO 2: the patched RTL that eco-sources wrote against its synthesis, with that synthesis' stages as
+# hints, then the synthesized netlist against the routed one
+$(ECO_CHAIN_DIR)/rtl_synth.sum: FORCE
+	$(call content_sum,$(ECO_RTL_COPY)/*.sv $(ECO_SYNTH) $(ECO_STAGES)/* tools/eqcheck_eco_synth.yaml $(SLOW_LIBS),$(EQCHECK) --version && $(GATESYN) --version && echo LANES=$(LANES))
+
+$(ECO_CHAIN_DIR)/rtl_synth/passed: $(ECO_CHAIN_DIR)/rtl_synth.sum
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(GATESYN) ref --top pdc_slice -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/findings.txt \
+	  -o $(@D)/in/ref.v $(ECO_RTL_COPY)/*.sv > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	cp $(ECO_SYNTH) $(@D)/in/synth.v
+	cp -r $(ECO_STAGES) $(@D)/in/stages
+	sed 's|@LIBS@|$(CHAIN_LIBS)|' tools/eqcheck_eco_synth.yaml > $(@D)/job.yaml
+	cd -P $(@D) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	@grep "Verdict:" $(@D)/eqcheck.log
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(@D)/eqcheck.log
+	touch $@
+
+# scan_out is taken off both, since only the routed netlist has the chains
+$(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed,$(ECO_SYNTH),$(ECO_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
+
+ECO_CHAIN_LINKS := $(ECO_CHAIN_DIR)/rtl_synth $(ECO_CHAIN_DIR)/synth_routed
+equivalence-chain-eco: $(addsuffix /passed,$(ECO_CHAIN_LINKS))
+	python3 tools/chain_summary.py $(ECO_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary.txt; status=$$?; cat $(ECO_CHAIN_DIR)/summary.txt; \
+	  exit $$status
+
+# The bad case changes one gate of a weight product in the routed netlist, and the placed-to-routed
+# proof must then end not equivalent (exit 1) at a s4_weight_product_q register.
+BAD_DIR := $(CHAIN_DIR)/placed_routed_bad
+$(BAD_DIR).sum: FORCE
+	$(call content_sum,$(DB_DIR)/placed.v $(DB_DIR)/final.v $(WEIGHT_CASE)/generate.py tools/eqcheck_routed.yaml $(SLOW_LIBS),$(EQCHECK) --version)
+
+$(BAD_DIR)/failed: $(BAD_DIR).sum
+	@mkdir -p $(CHAIN_DIR)
+	python3 $(WEIGHT_CASE)/generate.py --liberty $(firstword $(SLOW_LIBS)) $(DB_DIR)/final.v $(CHAIN_DIR)/weight_product_gate.v
+	$(call chain_inputs,$(BAD_DIR),$(DB_DIR)/placed.v,$(CHAIN_DIR)/weight_product_gate.v,tools/eqcheck_routed.yaml,)
+	cd -P $(BAD_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -E "Found difference for PO|suspect|Verdict:" eqcheck.log; [ $$status -eq 1 ]
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_DIR)/eqcheck.log
+	grep -q "Found difference for PO: u_compositor.s4_weight_product_q" $(BAD_DIR)/eqcheck.log
+	touch $@
+
+equivalence-chain-bad: $(BAD_DIR)/failed
+
+# every delivered netlist; the low-power derivative's chain fails until its netlists exist
+equivalence-chain-all:
+	$(MAKE) equivalence-chain GRADE= VARIANT=
+	$(MAKE) equivalence-chain-eco GRADE= VARIANT=
+	$(MAKE) equivalence-chain GRADE=$(GRADE_NAME) VARIANT=$(GRADE_NAME)
+	$(MAKE) equivalence-chain GRADE= VARIANT=$(COMPACT_NAME)
+	$(MAKE) equivalence-chain GRADE= VARIANT=$(LOWPOWER_NAME)
