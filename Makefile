@@ -26,7 +26,7 @@ include tools/flow.mk
   views-eco signoff-spef-eco signoff-inputs-check check-release-files
 
 help:
-	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 grade compact views views-eco views-grade views-compact ci signoff"
+	@echo "targets: model synth floorplan place equivalence cts route gds eco1 eco2 grade compact lowpower views views-eco views-grade views-compact views-lowpower ci signoff"
 
 # protocol models, outside CI
 model:
@@ -52,14 +52,16 @@ ci-eco: eco-sources $(ECO_DIR)/rev2/synth.v
 
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 
-# Whole sign-off from a clean checkout: all four implementations to GDS (the base, both ECOs, the
-# grade and the compact derivative), then the command in pairs side by side, since two runs at once
-# fill the memory: the base with the ECO revision (and ECO 1's frozen figures against the base),
-# then the grade with the derivative. The project's own checks and the hand-off views of all four
+# Whole sign-off from a clean checkout: all five implementations to GDS (the base, both ECOs, the
+# grade, the compact and the low-power derivatives), then the command in pairs side by side, since two
+# runs at once fill the memory: the base with the ECO revision (and ECO 1's frozen figures against the
+# base), then the grade with the compact derivative, then the low-power derivative alone. The
+# project's own checks, the hand-off views and the equivalence chain of every delivered netlist
 # follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
-# released layouts are byte for byte those of release 1.0.1 and release 1.1.
-signoff: gds eco1 eco2 grade compact signoff-run signoff-derivatives signoff-spef signoff-spef-eco \
-  signoff-spef-grade signoff-spef-compact own-checks own-checks-eco views own-checks-grade own-checks-compact \
+# released layouts are byte for byte those of releases 1.0.1, 1.1 and 1.2.
+signoff: gds eco1 eco2 grade compact lowpower signoff-run signoff-derivatives signoff-lowpower signoff-spef \
+  signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower own-checks own-checks-eco views \
+  own-checks-grade own-checks-compact own-checks-lowpower equivalence-chain-all equivalence-chain-bad \
   signoff-inputs-check check-release-files
 
 SIGNOFF_LOGS := build/signoff/logs
@@ -79,10 +81,11 @@ signoff-run:
 
 # the files that the sign-off runs read, unchanged at the end of make signoff
 signoff-inputs-check:
-	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS)
+	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS) $(SIGNOFF_LOWPOWER_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) | cmp - $(SIGNOFF_GRADE_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) | cmp - $(SIGNOFF_COMPACT_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) | cmp - $(SIGNOFF_LOWPOWER_INPUTS)
 
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
 # ECO revision), of release 1.1's (the 100 MHz grade) and of release 1.2's (the compact derivative)
@@ -113,7 +116,7 @@ signoff-spef-eco:
 # Hand-off views of both revisions and the grade, the ECO revision's made by the same rules from ECO 2's database
 # alone: VIEW_DB names the database, while the base flow's stages keep to build/pdc_slice. Each
 # revision's views must be byte for byte the files that its sign-off configuration names.
-views: views-base views-eco views-grade views-compact
+views: views-base views-eco views-grade views-compact views-lowpower
 
 views-eco:
 	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco2 VIEW_CONFIG=$(ECO_CONFIG) VIEWS_DIR=build/views_eco
@@ -311,9 +314,10 @@ check-lef-lowpower-bad: views-lowpower
 	  grep -q "^LEF comparison FAIL: 1 differences$$" $(LOWPOWER_CHECKS)/lef_bad/$$pin.log || exit 1; \
 	done
 
-# CI: the derivative through global placement, its equivalence with the RTL at LOW_POWER = 1, and its
-# constraints and taps
+# CI: the testbench, coverage and mutants at LOW_POWER = 1, the derivative through global placement,
+# its equivalence with the RTL at that value, and its constraints and taps
 ci-lowpower:
+	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-lowpower-bench
 	$(MAKE) place equivalence VARIANT=$(LOWPOWER_NAME)
 	signoff run $(LOWPOWER_CONFIG) --early build/pdc_slice_$(LOWPOWER_NAME)/placed.def -j 4 --out build/signoff/ci-lowpower-early
 
