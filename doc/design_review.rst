@@ -456,7 +456,7 @@ parameter found a fault that neither review had shown (L4).
      - The section gives the Liberty energies (26.0 pJ a read, none with ``A_MEN`` low; 43 fJ a
        cycle for an ungated pin register), and the budget is judged by the flow's power with the
        workload's activity at the clock-tree stage.
-     - flow power reports of run r18
+     - flow power reports of run r19
    * - L4
      - A ``scan_mode`` pulse of one cycle with a pixel in flight: the flag counted a read as done
        that ``scan_mode`` blocked at the macro, and the next pixel reused a word the macro had not
@@ -472,14 +472,14 @@ parameter found a fault that neither review had shown (L4).
      - The report weighs the read energy by the share of time the read condition holds at the
        pins, not by counted reads; the budget now takes the saving from the flow's report on the
        derivative's own clock tree (palettes 6.06 to 0.93 mW).
-     - flow power at the clock-tree stage, run r18
+     - flow power at the clock-tree stage, run r19
    * - L6
      - Layout alone could save up to 6.7 mW if every repair and hold cell went, so "cannot reach
        the goal" was a judgement.
      - medium
      - A layout-only build (the derivative's clock tree with ``LOW_POWER`` at 0) is measured at
        the clock-tree stage and recorded beside the derivative.
-     - run r18 (layout-only study)
+     - run r19 (layout-only study)
    * - L7
      - The palette address register could load during a stall and break the reuse test.
      - medium
@@ -503,7 +503,7 @@ parameter found a fault that neither review had shown (L4).
      - medium / low
      - The section cites the first routed layout: 4.44 ns for the worst gate enable, 5.97 ns of
        setup and 0.42 ns of hold at the enable pin registers.
-     - run r18; sign-off slack
+     - run r19; sign-off slack
    * - L11
      - Four new flag flops change the scan chains, and a shift without a reset leaves flags set.
      - medium

@@ -1669,8 +1669,8 @@ stay low and the address register keeps its value. The pixel's word then lands i
 registers two cycles later exactly as a read would have put it there, so every port is unchanged
 cycle for cycle.
 
-The test is made in the cycle in which the pixel is taken, from the address register and the flag
-as they stand in that cycle, and the flag changes at the edge that loads an access into the pin
+The test is made in the cycle in which the pixel is taken, from the address register and the flag as
+they stand in that cycle, and the flag changes at the edge that loads an access into the pin
 registers. The address register loads only with a pixel that is taken or a ring access, and holds
 through stalls, so it always holds the address of the last access. The flag is cleared by the
 palette reset (``sram_rst_n``, at a clock edge) and while ``scan_mode`` is high, before anything
@@ -1678,11 +1678,12 @@ else; otherwise a ring access sets it to the inverse of its write bit, and a pix
 it. ``scan_mode`` also blocks the reuse in its own cycle, because it blocks the macro read that the
 flag already counts as done. After a scan shift the flags hold shifted values like every other
 register, and the core and palette resets that follow test mode clear them, as they must clear the
-rest of the block. In the first routed layout (run r18) the compare adds 0.4 ns to the path into the
-enable pin registers, which keeps 5.97 ns of setup at the slow corner, and the new short path from
-the flags to those registers keeps 0.42 ns of hold at the fast corner. A pixel and a ring access never issue in the same cycle, since a pixel is taken only
-while no ring access is asked for, and no decision outlives its cycle: a stall (``admit`` low)
-takes no pixel. Three cases show the order:
+rest of the block. In the first routed layout (run r19) the path through the compare into the enable
+pin registers keeps 5.97 ns of setup at the slow corner, and the new short path from the flags to
+those registers keeps 0.42 ns of hold at the fast corner (the flow's timing on its own extraction).
+A pixel and a ring access never issue in the same cycle, since a pixel is taken only while no ring
+access is asked for, and no decision outlives its cycle: a stall (``admit`` low) takes no pixel.
+Three cases show the order:
 
 .. list-table:: Ring accesses beside reused words
    :header-rows: 1
@@ -1724,7 +1725,7 @@ cycle), and the registers keep their data multiplexers, so each register holds e
 value in every cycle, the first clear cycle after reset included. The gates' enables
 come from the slot grant and the write stage (``write_select``, ``read_select``), which must
 reach the gate before the clock edge at the gate, about one leaf earlier than at the registers;
-sign-off and the flow time these clock-gating checks. In run r18 the worst of them keeps 4.44 ns at
+sign-off and the flow time these clock-gating checks. In run r19 the worst of them keeps 4.44 ns at
 the slow corner. The clock tree balances the gated
 registers with the others. The SRAM inputs' hold does not change, because the registers' clock
 arrivals stay within the tap's balance.
