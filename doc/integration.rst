@@ -4,9 +4,9 @@ pdc_slice integration notes
 pdc_slice is delivered as a hard block for the display ASIC's top level, one instance for each of
 the four column slices. It is flat, holds its own twelve SRAMs and power grid, and leaves
 TopMetal2 to the chip. ``make views`` builds the views of both revisions, of the 100 MHz grade and of
-the compact derivative: the base's into ``build/views/``, the ECO revision's into
-``build/views_eco/``, the grade's into ``build/views_100mhz/`` and the derivative's into
-``build/views_compact/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
+the compact and low-power derivatives: the base's into ``build/views/``, the ECO revision's into
+``build/views_eco/``, the grade's into ``build/views_100mhz/``, the compact derivative's into
+``build/views_compact/`` and the low-power derivative's into ``build/views_lowpower/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
 check of each fails unless its DEF, netlist and GDS are byte for byte the files that the
 revision's sign-off configuration names.
 
@@ -118,6 +118,18 @@ supply straps at the same x, layer, width and south end. Its views are built by 
 views-compact`` into ``build/views_compact/``. What differs for integration is the outline, the
 north edge, the clock (section Clock), the feed points of the chip's TopMetal2 straps (583 VDD
 and 530 VSS crossings instead of 954 and 901) and the timing views. It has neither ECO.
+
+The low-power derivative (``pdc_slice_lowpower``) is the compact derivative's outline, pins,
+grid and port behaviour with the RTL's ``LOW_POWER`` parameter at 1: a pixel reads no palette
+whose output already shows its word, and each bank's address and data pin registers are clocked
+only for an access. ``make check-lef-lowpower`` compares its abstract with the compact's and allows
+no difference in outline or pins. It draws 44.33 mW on the workload at the typical corner (run
+r19) against the compact's 55.51 mW, so each supply rail carries about 36.9 mA at 1.2 V (46.3 mA
+for the compact); the feed points of the chip's TopMetal2 straps are the compact's (583 VDD and 530
+VSS). Its views are built by ``make views-lowpower`` into ``build/views_lowpower/``. What differs
+for integration from the compact is the power, the clock (section Clock), the scan chains (1,083 or
+1,084 flops on each core chain, against 1,083) and the timing views. Its netlist and routing are
+its own, and it has neither ECO.
 
 Placement and pins
 ------------------
