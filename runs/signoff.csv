@@ -60,3 +60,18 @@ pdc_slice_eco,setup_slack_ns,1.01315
 pdc_slice_eco,synth_cells,41206
 pdc_slice_eco,timed_endpoints,44315
 pdc_slice_eco,wire_length_um,3.70039e+06
+pdc_slice_lowpower,bench_frame_cycles,32768
+pdc_slice_lowpower,bench_sweep_cycles,4100
+pdc_slice_lowpower,cell_area_um2,1.02086e+06
+pdc_slice_lowpower,core_area_um2,6.44936e+06
+pdc_slice_lowpower,die_area_um2,6.69724e+06
+pdc_slice_lowpower,excepted_endpoints,352
+pdc_slice_lowpower,exceptions,18
+pdc_slice_lowpower,hold_slack_ns,0.14146
+pdc_slice_lowpower,max_delays_ns,61.428
+pdc_slice_lowpower,period_ns,11.428
+pdc_slice_lowpower,power_mw,44.3303
+pdc_slice_lowpower,setup_slack_ns,1.35228
+pdc_slice_lowpower,synth_cells,40962
+pdc_slice_lowpower,timed_endpoints,44299
+pdc_slice_lowpower,wire_length_um,3.38182e+06
