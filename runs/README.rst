@@ -209,7 +209,17 @@ derates and the specification's uncertainty.
      -
      -
      -
+   * - r19
+     - b868395
+     - low-power derivative: layout-only study at the clock tree (about 50.9 mW projected), first
+       layout with the RTL measures; --record sign-off SIGNOFF PASS (29 passed), 44.33 mW
+     - +1.352 (sign-off)
+     - 0
+     - +0.141 (sign-off)
+     - 1 (over the adjusted capacity, free tracks)
+     - 0 (router), DRC clean
+     - 1,020,861
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
-the 100 MHz grade (r14) and of the compact derivative (r16),
+the 100 MHz grade (r14), of the compact derivative (r16) and of the low-power derivative (r19),
 which the sign-off command compares with each later run and which its release runs require.
