@@ -1623,24 +1623,33 @@ Measures
      - where
      - base of the estimate (run r16, workload)
      - estimated saving
+     - sign-off, run r19
    * - palette words reused
      - RTL, compositor
      - each palette reads 98,544 times in 121,158 cycles, 62% of them the word that its output
        already shows; the palettes draw 6.06 mW, almost all in read cycles (48 writes each)
      - 3.7 mW
+     - palettes 6.06 to 0.93 mW (-5.13 mW)
    * - bank pin registers clocked only for an access
      - RTL, bank schedulers
      - ``bank_data`` (512 bits, 1.94 mW) load on a write or a clear, 18% of cycles;
        ``bank_address`` (88 bits, 0.34 mW) on any access, 38%
      - 1.8 mW
-   * - leaf clock trees of buf_2 to buf_8
+     - bank schedulers 7.65 to 5.87 mW (-1.79 mW)
+   * - leaf clock buffers sized down
      - layout, clock tree
      - 1,317 leaf buf_16 with 5.47 mW internal
      - 2 to 4 mW
+     - clock network 13.96 to 9.84 mW (-4.12 mW)
    * - total
      -
      - 55.51 mW
      - 7.5 to 9.5 mW, to 46 to 48 mW
+     - 44.33 mW (-11.18 mW)
+
+A build with the leaf measure alone (``LOW_POWER`` at 0) came to 51.76 mW at the clock-tree stage in
+the flow's full-rate figure, against the compact's 56.40 mW there, which puts layout alone at about
+50.9 mW on sign-off's scale, over the goal (run r19).
 
 Other measures were weighed and left out. The hold delay cells draw 0.28 mW in all, so a larger
 bank clock lead or other places for the pin registers could save at most that, and a larger lead
