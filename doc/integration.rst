@@ -318,6 +318,16 @@ is 1.759 ns and at the fast corner 1.210 ns. Both modes give the same arrivals. 
 the derivative balances its spine against 2.747 ns at the slow corner (1.759 ns typical, 1.210 ns
 fast), 0.167 ns after the base's 2.580 ns.
 
+The low-power derivative has the compact's trunk and taps, with the leaf buffers sized down and
+the taps balanced to the compact's latest arrival. From the own clock check on the routed
+derivative with the parasitics of its sign-off run (run r19), at the slow corner: earliest sink
+2.248 ns, mean over the registers without the SRAMs 2.724 ns, latest 2.864 ns, skew 0.616 ns; the
+246 port registers arrive from 2.623 to 2.774 ns, mean 2.695 ns. At the typical corner the register
+mean is 1.754 ns and at the fast corner 1.211 ns. Both modes give the same arrivals. The register
+mean is 0.023 ns before the compact's, within the 0.1 ns that its own clock check allows, so a chip
+built for the compact takes the derivative without moving its spine; one built for it alone
+balances against 2.724 ns at the slow corner (1.754 ns typical, 1.211 ns fast).
+
 The ECO revision keeps the clock tree and adds twelve flops to existing leaves. Its mean arrival
 over the registers at the slow corner is 2.600 ns (sign-off, run r10), 0.02 ns after the base's,
 with the latest sink at 2.718 ns and a skew of 0.597 ns over every sink (own check, run r10). A
@@ -357,7 +367,8 @@ Test
 Scan shift runs at 20 MHz with scan_mode and scan_en high. scan_mode holds both reset
 synchronizers released and the SRAM enables off. There are nine chains: scan_in[0] to [7] on
 clk with 1,083 flops each and scan_in[8] on ring_clk with 161 flops, each ending at the
-scan_out of the same index. The SRAMs are not on the chains and have their BIST pins tied off.
+scan_out of the same index. In the low-power derivative chains 1, 3, 5 and 7 hold 1,084 flops, with
+the four flags of its palette word reuse. The SRAMs are not on the chains and have their BIST pins tied off.
 
 Release files
 -------------
