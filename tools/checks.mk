@@ -178,12 +178,12 @@ check-sram-pins-eco:
 check-clock:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_CHECK) scripts/clock_tree_check.tcl
 
-# the kept case spreads clk by twelve buffers
+# the kept case spreads clk by twelve buffers; a derivative's mean-arrival rule is left out of it
 check-clock-bad:
 	$(PYTHON_EXE) $(CASES)/clock_tree/generate.py $(CHECK_DIR)/clock_bad
 	cmp $(CHECK_DIR)/clock_bad/design.def $(CASES)/clock_tree/design.def
 	cmp $(CHECK_DIR)/clock_bad/clocks.sdc $(CASES)/clock_tree/clocks.sdc
-	! CLOCK_DEF=$(CASES)/clock_tree/design.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc \
+	! CLOCK_DEF=$(CASES)/clock_tree/design.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc CLOCK_MEAN_REFERENCE= \
 	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_bad/check.log 2>&1
 	grep -E "^(func|shift) +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_bad/check.log | wc -l | grep -qx 2
 
