@@ -58,7 +58,7 @@ ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 # base), then the grade with the compact derivative, then the low-power derivative alone. The
 # project's own checks, the hand-off views and the equivalence chain of every delivered netlist
 # follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
-# released layouts are byte for byte those of releases 1.0.1, 1.1 and 1.2.
+# released layouts are byte for byte those of releases 1.0.1, 1.1, 1.2 and 1.3.
 signoff: gds eco1 eco2 grade compact lowpower signoff-run signoff-derivatives signoff-lowpower signoff-spef \
   signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower own-checks own-checks-eco views \
   own-checks-grade own-checks-compact own-checks-lowpower equivalence-chain-all equivalence-chain-bad \
@@ -88,8 +88,9 @@ signoff-inputs-check:
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) | cmp - $(SIGNOFF_LOWPOWER_INPUTS)
 
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
-# ECO revision), of release 1.1's (the 100 MHz grade) and of release 1.2's (the compact derivative)
-RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
+# ECO revision), of release 1.1's (the 100 MHz grade), of release 1.2's (the compact derivative) and of
+# release 1.3's (the low-power derivative)
+RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
 check-release-files:
 	for listing in $(RELEASE_FILES); do $(PYTHON_EXE) scripts/signoff_inputs.py --check $$listing || exit 1; done
 
