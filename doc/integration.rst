@@ -378,7 +378,9 @@ the base and the ECO revision are release 1.0.1's (run r12, a clean checkout of 
 the grade are release 1.1's, from the views of the layout that run r14 signed off (byte for byte
 the same DEF, netlist and GDS); those of the compact derivative are release 1.2's (run r17, a
 clean checkout of e84a8a0, whose ``make signoff`` also rebuilt the other three views with these
-hashes). Two builds of the views from one database give the same files.
+hashes); those of the low-power derivative are release 1.3's (run r20, a clean checkout of a14a664,
+whose ``make signoff`` rebuilt the other four views with these hashes, and byte for byte the views
+of run r19's layout). Two builds of the views from one database give the same files.
 
 Base (``build/views``)::
 
@@ -443,3 +445,19 @@ Compact derivative (``build/views_compact``)::
   110c1fc296ab9637d9dbd540f833f800ba06b54bcc833af3eba1aa1d7f4e424e  pdc_slice_slow.spef
   752766a12e7444ace51a5d7ac5b61706d9b7e4c45b460a209e7f5f79530037bd  pdc_slice_typ.lib
   6e653535439251abae0c000e0fbc8b29978e2addf8dc3b0514aaf4eecbd15197  pdc_slice_typ.spef
+
+Low-power derivative (``build/views_lowpower``)::
+
+  19ff23283123abb19f9571b2ba322cfaf96248cb136024778b99efd97b342dfd  pdc_slice.def
+  e7909d9ed8ef066dd0c614e8dff10473db2c337065d60cb4cfd58d15f0bc2fc2  pdc_slice.gds
+  8d628bba0fba41698c023ffcfaaf0031a36916638a31325a20b783f1e5ec01e2  pdc_slice.lef
+  e271da928e8e2da49dc03cfdf5d53c087f0fb1b387895707903cc5cbc9e4eaf5  pdc_slice.sdc
+  3c9961fd9e61f79bf13d6ab09b94614abf8ddbce0df8ae2bc26ccd6e1f915980  pdc_slice.v
+  0a5dffaf7a2274ed8922d9e8eb83cb4df43b8e193dd1a5a27c9505dc4ad9467e  pdc_slice_fast.lib
+  ef77e94a66a25da1488814dfd4b9573c5953fe459c0efa39373917d4ed5f350e  pdc_slice_fast.spef
+  ac2a17549145e2a6b13ed72a65bc174c28fff88c9f82fcbae1109d9ce2bd5d39  pdc_slice_func_model.sdc
+  c900a93dcd178a7aaada16768013602782d73f230cf8acbcf0a1f54f004e5e04  pdc_slice_shift.sdc
+  6684fd0735def4381c17766d2e13bdb69f3a433721c63cc40885524598c559d5  pdc_slice_slow.lib
+  4ce0ff75d10b2ca0785e9595400d7da09783068e1ccdc444948f9d07da52d2a5  pdc_slice_slow.spef
+  8ab327b49dc5b740964508146f850c9d4d4beae22041f4cfdd8c1f3dc49091a3  pdc_slice_typ.lib
+  9068e732c291e4baa065bc26682267d14112395cd86ab7dc964a3196cc7e2d0c  pdc_slice_typ.spef
