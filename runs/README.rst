@@ -219,6 +219,17 @@ derates and the specification's uncertainty.
      - 1 (over the adjusted capacity, free tracks)
      - 0 (router), DRC clean
      - 1,020,861
+   * - r20
+     - a14a664
+     - release 1.3: ``make signoff --release`` of all five from a clean clone; five SIGNOFF PASS,
+       then a stop in the low-power own checks at the clock check's kept case (a script fault,
+       fixed in 0b23204; the remaining targets then passed in the same build)
+     - +1.378 / +1.013 / +0.268 / +1.307 / +1.352
+     - 0
+     - +0.107 / +0.107 / +0.126 / +0.138 / +0.141
+     -
+     - DRC clean (release runs)
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14), of the compact derivative (r16) and of the low-power derivative (r19),
