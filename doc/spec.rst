@@ -1149,6 +1149,19 @@ the flag's set and clear rules in every lane and channel, and
 ``+test=reset_core`` and ``+test=reset_ring`` the flag across each reset and a
 STATUS read in the first cycle after it.
 
+Every delivered netlist is proven equal to its RTL by a chain of two equivalence
+proofs. For the base, the grade and both derivatives the RTL is proven equal to
+the placed netlist, with registers free and ``scan_en`` held at 0, and the placed
+netlist to the routed one, register by register from the first cycle with no
+input held, so that clock-tree, hold and antenna cells and resized cells are the
+only differences and the scan chains are compared too. The ECO revision has no
+placed netlist, so its patched RTL is proven equal to its synthesized netlist and
+that to ECO 2's routed netlist (``scan_en`` at 0). The chain covers the compare
+points that the sign-off command's RTL check leaves to random cycles (the
+compositor's weight products), and a routed netlist with one gate of a weight
+product changed must fail it. It judges neither glitches nor crossings, and
+compares the SRAMs at their pins.
+
 Sign-off is ``make signoff``, which rebuilds the design from a clean checkout
 and runs ``signoff run signoff/pdc_slice.toml`` for the base and
 ``signoff run signoff/pdc_slice_eco.toml`` for the ECO revision. The protocol
