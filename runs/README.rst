@@ -230,6 +230,17 @@ derates and the specification's uncertainty.
      -
      - DRC clean (release runs)
      -
+   * - r21
+     - 0b23204
+     - release 1.3: ``make signoff --release`` of all five from a clean clone in 126 minutes,
+       exit 0: five SIGNOFF PASS, every own check, the equivalence chain and its failing case,
+       released layouts unchanged
+     - +1.378 / +1.013 / +0.268 / +1.307 / +1.352
+     - 0
+     - +0.107 / +0.107 / +0.126 / +0.138 / +0.141
+     -
+     - DRC clean (release runs)
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14), of the compact derivative (r16) and of the low-power derivative (r19),
