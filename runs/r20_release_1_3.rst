@@ -59,7 +59,7 @@ with the compact and its two kept cases), ``equivalence-chain-all``, ``equivalen
   DIFF PASS: 432832 cycles compared over 8 seeds, 270616 pixels
   rtl_placed       EQUIVALENT (exit 0)     13.8 s  registers free  (low-power derivative)
   placed_routed    EQUIVALENT (exit 0)      3.4 s  registers 8938 paired
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)   (the weight-product case)
+  weight-product case: NOT-EQUIVALENT (exit 1)
   12 of 12 files as listed in runs/release_1.0.1.sha256
   4 of 4 files as listed in runs/release_1.2.sha256
 
