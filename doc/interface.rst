@@ -762,3 +762,91 @@ whichever takes the slot.
        is accepted after the reset returns 0 in bits ``[19:16]``
    * - ring reset alone
      - the flags keep their values
+
+ECO 3 revision
+--------------
+
+The ECO 3 revision is the ECO revision with the reservation's period as a
+setting. Ports, frame formats, the register map and reset values are the ECO
+revision's, and everything above holds except what this section changes.
+
+.. list-table:: Changes in the ECO 3 revision
+   :header-rows: 1
+
+   * - item
+     - ECO revision
+     - ECO 3 revision
+   * - PRIORITY ``[9:8]``
+     - reads 0, writes ignored
+     - RESERVE, read and write, reset 0
+   * - read slots of a bank reserved for the sweep while an epoch of the
+       channel is pending
+     - one in four
+     - one in four, two or eight, or none, by RESERVE
+
+.. list-table:: PRIORITY in the ECO 3 revision
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - ``[7:0]``
+     - order
+     - ``0xE4``
+     - as in the base
+   * - ``[9:8]``
+     - RESERVE
+     - 0
+     - 0: every fourth read slot of each bank (the ECO revision's behaviour),
+       1: every second, 2: every eighth, 3: none (the base's strict priority)
+   * - ``[31:10]``
+     - unused
+     - 0
+     - read 0, writes ignored
+
+PRIORITY's reset value stays ``0x000000E4``. A write sets the order and
+RESERVE together, so software that changes one reads the register first and
+writes the other back.
+
+RESERVE takes the written value at the end of the cycle in which the core side
+starts the write access, as every setting does. A slot decision in that cycle
+uses the old value, and every later one the new. The write does not clear or
+restart the window count of a pending epoch: the epoch goes on under the new
+period from the count's current value, and its next reserved slot comes at the
+count's next match, within 2P cycles for a period of P slots. Pending epochs,
+their words already swept and ``SWEEP_CYCLES_c`` are not affected otherwise.
+
+.. list-table:: Sweep under continuous increments by RESERVE
+   :header-rows: 1
+
+   * - RESERVE
+     - the epoch ends within (cycles of its start)
+   * - 0
+     - 16,389
+   * - 1
+     - 8,197
+   * - 2
+     - 32,773
+   * - 3
+     - no bound: as in the base, increments take every slot
+   * - changed during the epoch from period P1 to P2
+     - 4,096 max(P1, P2) + 8
+
+.. list-table:: Requests that meet on RESERVE
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - PRIORITY write in the cycle of a slot decision
+     - that slot is decided under the old value, the next under the new
+   * - PRIORITY write during an epoch
+     - the epoch goes on under the new value from the window count as it
+       stands, its swept words kept
+   * - write of 3 during an epoch, and a later write of a period
+     - strict priority from the cycle after the first write, reservation again
+       from the count's next match after the second
+   * - core reset
+     - RESERVE is 0
+   * - ring reset alone
+     - RESERVE keeps its value

@@ -989,6 +989,256 @@ buffer) and is inserted into an existing scan chain, so that the core chains
 still differ in length by at most 8 flops. Each ECO moves at most 300
 existing instances, counted by the sign-off command against its own start.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare-cell revision is ECO 2's routed database with spare cells added to
+its base layers, so that a later change can be made in metal alone. Its
+function is ECO 2's, and no existing instance is moved, removed or resized.
+Macros, pins, the clock tree's cells and places, the grid and TopMetal1 stay
+as they are.
+
+The plan is derived from the two changes already made. ECO 1's and ECO 2's
+patched RTL are synthesized again with the spare kinds alone (below), the same
+cone copy as the ECO stages (section ECO stages) gives the cells that each
+would have taken, and each new cell is laid where the ECO stage would have put
+it, at the median of the existing cells on its nets, in the layout that the ECO
+started from (``make spare-plan``, ``scripts/spare_plan.py``). Regions are
+found from the macros: each bank column's stretch of the lane channel (between
+the two bank rows, over the column and half of each gap beside it), the west
+end (west of column 0), the east end (east of column 3) and the ring node (its
+cells and 30 um around them). The result, in cells by kind and region:
+
+.. list-table:: Cells that ECO 1 and ECO 2 take on the spare kinds
+   :header-rows: 1
+
+   * - ECO
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+     - west
+     - east
+     - ring
+     - of them flops
+   * - ECO 1 (90 cells)
+     - 0
+     - 9
+     - 36
+     - 36
+     - 7
+     - 10
+     - 0
+     - 8, all in column 3
+   * - ECO 2 (122 cells)
+     - 5
+     - 5
+     - 5
+     - 7
+     - 0
+     - 92
+     - 8
+     - 4, all in column 3
+
+By kind over both: 32 nor2, 30 inv, 28 buf_4 (fanout buffers of the
+synthesis, all in ECO 2's east end), 23 nand2, 23 nand3, 20 a22oi, 16 a21oi,
+14 nor3, 13 o21ai, 1 xnor2 and 12 flops. The window counts of ECO 1 and the
+flags of ECO 2 sit near the arbiters' and the configuration registers' loads,
+in column 3 and the east end, and the data flow of a setting (configuration
+registers in the east end, arbiters and schedulers along the channel, lanes in
+each column) puts the next change of the same kind in the same places.
+
+Spares come in clusters of one mix, 26 logic cells, 3 flops and 2 tie cells:
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - kind
+     - count
+     - reason
+   * - ``sg13g2_inv_1``
+     - 4
+     - 30 of 200 logic cells in the plan
+   * - ``sg13g2_buf_4``
+     - 3
+     - fanout and repeaters on long new nets, which a change in metal cannot
+       buffer otherwise
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3, 4
+     - 23 and 32 in the plan
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 3, 2
+     - 23 and 14
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 2, 2, 2
+     - 16, 13 and 20, the read multiplexers and next-state terms
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - counters (1 in the plan)
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - the design's scan flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1, 1
+     - the cluster's tie cells
+
+A region gets as many clusters as the larger ECO needs there, by logic cells
+(26 a cluster) and by flops (3 a cluster), and at least one: column 0 one,
+column 1 one, column 2 two, column 3 three (ECO 1's 8 flops), the west end one,
+the east end four (ECO 2's 92 cells) and the ring node one. That is 13
+clusters: 338 logic spares, 39 spare flops and 26 tie cells, 403 cells, about
+6,800 um2 (0.16% of the core's cell area), and none in the gaps between bank
+columns. A mux2 was offered to the plan's synthesis as a kind and taken by
+neither ECO, so it is not a spare kind.
+
+Placement is by query: each region's box comes from the macros as above, and
+its clusters' centres are spread evenly over the box (along the channel's
+middle in a column, over the rows of the logic in the east and west ends, at
+the ring node's cells' centre). The filler is taken out, every existing cell is
+locked, the cluster's cells are put at its centre and legalized into free
+sites nearby, and the filler is put back. The tie nets are routed
+incrementally.
+
+Each logic spare has every input on its cluster's ``sg13g2_tielo``, its output
+open, and carries dont_touch, so no repair uses it. A spare flop has D, SCD,
+SCE and RESET_B on the cluster's ``sg13g2_tielo``: it is held in reset, its Q
+is 0 and it is in no scan chain. Its CLK joins, at this stage, the nearest
+leaf net of the ungated core clock with fewer than eight sinks (the Liberty
+fanout limit), so that a change in metal never touches the clock's wiring; the
+own clock check then judges the spare flops with every other sink (insertion
+within 3.0 ns and skew within 0.7 ns). The ``sg13g2_tiehi`` is for a change that
+needs a constant 1.
+
+A change in metal alone that uses a spare flop takes its RESET_B from the
+nearest branch of the core reset's net, SCE from the nearest branch of
+``scan_en``, D from the new logic, and joins a core chain ahead of the nearest
+chain flop: the spare's SCD takes that flop's old SCD net and that flop's SCD
+the spare's Q, so the chain grows by one and the core chains still differ by at
+most 8 flops. A logic spare takes its inputs from the new nets, and loses its
+tie connections.
+
+Sign-off compares the spare-cell revision with ECO 2's DEF: ports, pins and
+their order, outline, placement (no start cell moved or removed) and the clock
+tree's cells and places, with the spare flops as its only new sinks, and
+TopMetal1 and TopVia1 unchanged; the equivalence check compares it with ECO 2's
+synthesized netlist. The project's own count of moved, removed and resized
+existing instances must be 0.
+
+Reservation period (ECO 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 makes ECO 1's reservation period a register setting, so that either
+outcome of the rate's approval is a setting and not a mask change. It is a
+change in metal alone on the spare-cell revision.
+
+The field is PRIORITY ``[9:8]`` (RESERVE), whose bits were unused, so the
+register's write and read decode already exist. Its encoding leaves PRIORITY's
+reset value at ``0x000000E4``:
+
+.. list-table:: RESERVE
+   :header-rows: 1
+
+   * - value
+     - reserved read slot of each bank while an epoch is pending
+     - period P in read slots of a bank
+   * - 0 (reset)
+     - every fourth (the ECO revision's behaviour)
+     - 4
+   * - 1
+     - every second
+     - 2
+   * - 2
+     - every eighth
+     - 8
+   * - 3
+     - none (the base's strict priority)
+     - none
+
+Each slot arbiter's window count grows from 2 to 3 bits, counting modulo 8,
+held at 0 while no epoch is pending and advanced after each read slot of bank
+1, as in ECO 1. Its two low bits are ECO 1's count. A read slot is reserved
+while an epoch is pending and the count matches the setting: count ``[1:0]``
+= 1 at 0, count ``[0]`` = 1 at 1, count = 1 at 2, never at 3. At 0 the
+arbiter is ECO 1's, bit for bit. The grant order in a reserved and an
+unreserved slot is ECO 1's.
+
+The field's two flops run on the core clock, with the PRIORITY write decode as
+their load enable, not behind the settings' clock gate, so that spare flops,
+which sit on leaves of the ungated core clock, can hold them. They take the
+written value at the end of the cycle in which the core side starts the write
+access, like every setting. A slot decision in that cycle uses the old value,
+and the next one the new. The write neither clears nor restarts the window
+count: a pending epoch goes on under the new period from the count's current
+value, and its next reserved slot comes at the count's next match. The core
+reset sets the field to 0; a ring reset alone leaves it.
+
+Sweep bound under continuous increments. With period P, every slot that is not
+reserved goes to an increment and the sweep takes only reserved slots or
+merges. A bank has a read slot every 2 cycles, so reserved slots of bank 0 are
+2P cycles apart, the first within 2 cycles of the epoch's first pending cycle
+(the count is 1 after the first read slot of bank 1 and matches at every
+setting), and word 2j+1 is read one cycle after word 2j. Word 4,095 is read at
+most 2P x 2,047 + 3 cycles after the start and written 5 cycles later, so the
+epoch ends within 4,096 P + 5 cycles of its start:
+
+.. list-table:: Sweep bound and frame condition by setting
+   :header-rows: 1
+
+   * - RESERVE
+     - sweep bound under continuous increments (cycles)
+     - read slots of a bank pair in eight cycles left to increments for the
+       frame goal of 32,768 cycles (readout needs one)
+   * - 0, every fourth
+     - 16,389 (16,384 plus the loop latency of 5)
+     - 5
+   * - 1, every second
+     - 8,197
+     - 3
+   * - 2, every eighth
+     - 32,773
+     - 6
+   * - 3, none
+     - none: the sweep takes no slot while increments take all, as in the
+       base
+     - 7
+
+A write during an epoch from period P1 to P2: the words read so far stay read,
+the next reserved slot comes within 2 P2 cycles, and the rest follow every
+2 P2 cycles, so the epoch ends within 4,096 max(P1, P2) + 8 cycles of its start.
+A write to 3 during an epoch gives the base's strict priority from the next
+cycle, and a write back to a period resumes the reservation at the count's next
+match. The frame condition of a setting holds for the increments' rate during an
+epoch; above it the frame stretches while an epoch runs, as in ECO 1.
+
+ECO 3 adds 2 flops for the field, one count flop in each of the four arbiters,
+the match logic in each arbiter, the field's load enable, and bits ``[9:8]`` of
+the read multiplexer.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+ECO 3's patch (``eco/eco3_reservation_period.patch``, on ECO 2's RTL and bench)
+is synthesized with the spare kinds alone, and the cone copy of the ECO stages
+gives the new cells against ECO 2's synthesis, reusing existing nets whose
+function is proven equal. A script then gives each new cell a free spare of its
+kind: the one nearest the median of the existing pins on its nets, by query, in
+an order that takes the cells with fixed neighbours first. A new register takes
+the spare flop nearest the driver of its data, and joins the reset, scan enable
+and a chain as above. A new constant takes the nearest cluster's tie net.
+Cells that the change leaves without loads stay where they are, their outputs
+open: nothing is removed. A new net whose pins lie far apart is driven through
+``sg13g2_buf_4`` spares along its path, chosen the same way.
+
+Used spares lose their tie connections and dont_touch. Nothing else in the base
+layers changes: no cell is added, removed, moved or resized, the fill is
+unchanged, and TopMetal1 and TopVia1 are unchanged. Only the nets whose pins
+changed are routed again; every other net's wiring is held where the router
+would move it. Timing closes at the requirements' targets with the ECO
+revision's bars and the spares where they lie; a failing path is mended in
+metal only, with another spare or another point of a register. Sign-off's
+frozen check with ``base_layers`` from the spare-cell revision's DEF is the
+check that the change is in metal alone.
+
 Protocol models
 ---------------
 
