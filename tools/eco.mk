@@ -31,6 +31,17 @@ $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/synth.sum
 	@grep "FLOW-040" $(ECO_DIR)/$*/synth/synth.log
 	mv -f $@.next $@
 
+# the same with the spare kinds alone (flow/settings.tcl), for the spare plan and a metal-only change
+$(ECO_DIR)/%_spare/synth.v: $(ECO_DIR)/%/synth.sum
+	@mkdir -p $(ECO_DIR)/$*_spare/synth
+	@ln -sfn $(CURDIR)/$(ECO_DIR)/$*/rtl $(ECO_DIR)/$*_spare/rtl
+	@ln -sfn $(CURDIR)/flow $(ECO_DIR)/$*_spare/flow
+	@ln -sfn $(CURDIR)/constraints $(ECO_DIR)/$*_spare/constraints
+	cd $(ECO_DIR)/$*_spare && SYNTH_SPARE_KINDS=1 SYNTH_DIR=synth SYNTH_NETLIST=synth.v.next LANES=$(LANES) \
+	  $(GATESYN) $(CURDIR)/tools/synth.tcl > synth/synth.log 2>&1 || { tail -40 synth/synth.log; exit 1; }
+	@grep "FLOW-040" $(ECO_DIR)/$*_spare/synth/synth.log
+	mv -f $@.next $@
+
 # edit list, the ECO stage, the final checks and the GDS of each ECO
 .SECONDEXPANSION:
 $(ECO_DIR)/%/edits.tcl: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$*)/synth.v $$(call eco_start_netlist,$$*) scripts/eco_cones.py
@@ -40,6 +51,24 @@ $(ECO_DIR)/%/edits.tcl: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$
 	  --prefix $* --scan-master sg13g2_sdfrbpq_1 --flop-master sg13g2_dfrbpq_1 \
 	  --expect-registers $(call eco_registers,$*) --output $@.next > $(@D)/edits.log 2>&1 || { tail -20 $(@D)/edits.log; exit 1; }
 	@tail -3 $(@D)/edits.log
+	mv -f $@.next $@
+
+# the spare plan: ECO 1 and ECO 2 mapped onto the spare kinds, each new cell in the region of its
+# neighbours in the layout that the ECO started from
+SPARE_PLAN := $(ECO_DIR)/plan/spare_plan.txt
+.PHONY: spare-plan
+spare-plan: $(SPARE_PLAN)
+$(ECO_DIR)/plan/%.json: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$*)_spare/synth.v $$(call eco_start_netlist,$$*) scripts/eco_cones.py
+	@mkdir -p $(@D)
+	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --old $(call eco_old_synth,$*) \
+	  --new $(ECO_DIR)/$(call eco_rev,$*)_spare/synth.v --start $(call eco_start_netlist,$*) $(addprefix --kept ,$(ECO_KEPT)) \
+	  --prefix $* --scan-master sg13g2_sdfrbpq_1 --flop-master sg13g2_dfrbpq_1 \
+	  --expect-registers $(call eco_registers,$*) --output $(@D)/$*.tcl --json $@.next > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	mv -f $@.next $@
+
+$(SPARE_PLAN): $(ECO_DIR)/plan/eco1.json $(ECO_DIR)/plan/eco2.json scripts/spare_plan.py
+	$(PYTHON_EXE) scripts/spare_plan.py $(addprefix --lef ,$(LEFS)) --eco eco1=$(ECO_DIR)/plan/eco1.json,$(DB_DIR)/final.def \
+	  --eco eco2=$(ECO_DIR)/plan/eco2.json,$(ECO_DIR)/eco1/final.def --output $@.next > /dev/null
 	mv -f $@.next $@
 
 $(ECO_DIR)/%/route.odb: $(ECO_DIR)/%/edits.tcl $$(call eco_start_odb,$$*) flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
