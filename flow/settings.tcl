@@ -155,12 +155,3 @@ if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
   source $::env(VARIANT_SETTINGS)
 }
 
-# Spare cells of the ECO revision (flow/spares.tcl): the kinds, each cluster's mix (kind and count),
-# and the clusters of each region; a metal-only change is synthesized with these kinds alone, and the
-# tie cells and the plain flop that the scan swap turns into the spare flop
-set spare_kinds {
-  sg13g2_inv_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1
-  sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_xnor2_1 sg13g2_sdfrbpq_1
-}
-set spare_synthesis_cells [concat [lsearch -all -inline -not $spare_kinds sg13g2_sdfrbpq_1] \
-  sg13g2_dfrbpq_1 sg13g2_tiehi sg13g2_tielo]
