@@ -4,7 +4,8 @@
 ECO_LIBS := $(SLOW_LIBS)
 ECO_KEPT := '.*\.sat_any' '.*\.grant_(increment|readout|sweep)'
 eco_start_odb = $(if $(filter eco1,$(1)),$(DB_DIR)/final.odb,$(ECO_DIR)/eco1/final.odb)
-eco_start_def = $(if $(filter eco1,$(1)),$(DB_DIR)/final.def,$(ECO_DIR)/eco1/final.def)
+eco_start_def = $(if $(filter eco1,$(1)),$(DB_DIR)/final.def,$(if $(filter eco2,$(1)),$(ECO_DIR)/eco1/final.def,\
+  $(if $(filter spares,$(1)),$(ECO_DIR)/eco2/final.def,$(ECO_DIR)/spares/final.def)))
 eco_start_netlist = $(if $(filter eco1,$(1)),$(DB_DIR)/final.v,$(ECO_DIR)/eco1/final.v)
 eco_old_synth = $(if $(filter eco1,$(1)),$(DB_DIR)/synth.v,$(ECO_DIR)/rev1/synth.v)
 eco_rev = $(if $(filter eco1,$(1)),rev1,rev2)
@@ -31,14 +32,14 @@ $(ECO_DIR)/%/synth.v: $(ECO_DIR)/%/synth.sum
 	@grep "FLOW-040" $(ECO_DIR)/$*/synth/synth.log
 	mv -f $@.next $@
 
-# the same with the spare kinds alone (flow/settings.tcl), for the spare plan and a metal-only change
-$(ECO_DIR)/%_spare/synth.v: $(ECO_DIR)/%/synth.sum
+# the same with the spare kinds alone (flow/spare_settings.tcl), for the spare plan and a metal-only change
+$(ECO_DIR)/%_spare/synth.v: $(ECO_DIR)/%/synth.sum flow/spare_settings.tcl tools/synth_spares.tcl
 	@mkdir -p $(ECO_DIR)/$*_spare/synth
 	@ln -sfn $(CURDIR)/$(ECO_DIR)/$*/rtl $(ECO_DIR)/$*_spare/rtl
 	@ln -sfn $(CURDIR)/flow $(ECO_DIR)/$*_spare/flow
 	@ln -sfn $(CURDIR)/constraints $(ECO_DIR)/$*_spare/constraints
-	cd $(ECO_DIR)/$*_spare && SYNTH_SPARE_KINDS=1 SYNTH_DIR=synth SYNTH_NETLIST=synth.v.next LANES=$(LANES) \
-	  $(GATESYN) $(CURDIR)/tools/synth.tcl > synth/synth.log 2>&1 || { tail -40 synth/synth.log; exit 1; }
+	cd $(ECO_DIR)/$*_spare && SYNTH_DIR=synth SYNTH_NETLIST=synth.v.next LANES=$(LANES) \
+	  $(GATESYN) $(CURDIR)/tools/synth_spares.tcl > synth/synth.log 2>&1 || { tail -40 synth/synth.log; exit 1; }
 	@grep "FLOW-040" $(ECO_DIR)/$*_spare/synth/synth.log
 	mv -f $@.next $@
 
@@ -66,9 +67,9 @@ $(ECO_DIR)/plan/%.json: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$
 	  --expect-registers $(call eco_registers,$*) --output $(@D)/$*.tcl --json $@.next > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	mv -f $@.next $@
 
-$(SPARE_PLAN): $(ECO_DIR)/plan/eco1.json $(ECO_DIR)/plan/eco2.json scripts/spare_plan.py
+$(SPARE_PLAN): $(ECO_DIR)/plan/eco1.json $(ECO_DIR)/plan/eco2.json scripts/spare_plan.py flow/spare_settings.tcl
 	$(PYTHON_EXE) scripts/spare_plan.py $(addprefix --lef ,$(LEFS)) --eco eco1=$(ECO_DIR)/plan/eco1.json,$(DB_DIR)/final.def \
-	  --eco eco2=$(ECO_DIR)/plan/eco2.json,$(ECO_DIR)/eco1/final.def --output $@.next > /dev/null
+	  --eco eco2=$(ECO_DIR)/plan/eco2.json,$(ECO_DIR)/eco1/final.def --settings flow/spare_settings.tcl --output $@.next > /dev/null || { tail -12 $@.next; exit 1; }
 	mv -f $@.next $@
 
 $(ECO_DIR)/%/route.odb: $(ECO_DIR)/%/edits.tcl $$(call eco_start_odb,$$*) flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
@@ -76,6 +77,15 @@ $(ECO_DIR)/%/route.odb: $(ECO_DIR)/%/edits.tcl $$(call eco_start_odb,$$*) flow/e
 	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports ECO=$* ECO_START=$(call eco_start_odb,$*) ECO_EDITS=$< \
 	  $(PNR) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -40 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/reports/$*_summary.txt
+
+# spare cells on ECO 2's routed database
+.PHONY: spares
+spares: $(ECO_DIR)/spares/final.gds
+$(ECO_DIR)/spares/route.odb: $(ECO_DIR)/eco2/final.odb flow/spares.tcl flow/spare_settings.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
+	@mkdir -p $(@D)/reports
+	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports SPARE_START=$< \
+	  $(PNR) -log $(@D)/spares.log flow/spares.tcl > /dev/null || { tail -40 $(@D)/spares.log; exit 1; }
+	@cat $(@D)/reports/spares_summary.txt
 
 $(ECO_DIR)/%/final.odb: $(ECO_DIR)/%/route.odb flow/finish.tcl
 	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \

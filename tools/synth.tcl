@@ -6,15 +6,7 @@ file mkdir $out
 set_thread_count $threads
 foreach lib $slow_libs { read_liberty $lib }
 read_lef $tech_lef
-# a metal-only change: every cell but the spare kinds is barred too (flow/settings.tcl)
-set barred $dont_use
-if {[info exists ::env(SYNTH_SPARE_KINDS)] && $::env(SYNTH_SPARE_KINDS)} {
-  foreach cell [get_lib_cells *] {
-    set name [get_property $cell name]
-    if {$name ni $spare_synthesis_cells && ![string match RM_* $name] && $name ne "sg13g2_slgcp_1"} { lappend barred $name }
-  }
-}
-set_dont_use $barred
+set_dont_use $dont_use
 set_tie_cells -per_port
 
 # registers pair by name with the RTL, none holds its complement
