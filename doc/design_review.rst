@@ -534,3 +534,117 @@ parameter found a fault that neither review had shown (L4).
 The plan was also wrong in one point of its own: the tree builder takes a buffer list but still
 gives clusters of four to eight registers a buf_16 (1,449 in the first build with buf_16 left out of
 the list), so the leaf measure became a sizing step after the tree rather than a list.
+
+Spare cells and ECO 3
+---------------------
+
+The specification's sections on spare cells, the reservation period and the metal-only stage were
+reviewed before the spare stage's sign-off and ECO 3's bench, by a reviewer new to the design who
+had only the release's requirements, the specification and the interface document.
+
+.. list-table:: Review cases of the spare cells and ECO 3
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The plan sized each region by its count of cells, not by kind: replayed against the
+       clusters' mix, the east end lacked 16 buf_4, 5 nand2 and 3 a22oi for ECO 2, and column 2
+       lacked a21oi, o21ai and a22oi for ECO 1.
+     - high
+     - A region's clusters cover the change that needs most there by logic cells and by flops,
+       and any kind still short is added on top; the plan's script fails unless the settings hold
+       exactly the derived numbers.
+     - ``make spare-plan`` (fails on a mismatch)
+   * - S2
+     - One tie cell a cluster drives about 70 pins, over the Liberty fanout limit of 8 that
+       sign-off applies.
+     - high
+     - Tie cells of at most eight loads each (136 low, 14 high).
+     - sign-off of the spare-cell revision, electrical
+   * - S3
+     - Antenna faults of a long new net cannot be repaired in metal only, since no diode can be
+       added.
+     - high
+     - Two unconnected ``sg13g2_antennanp`` a cluster, which a change in metal can join to a net.
+     - spare-cell revision (28 diode spares); ECO 3's antenna check
+   * - S4
+     - (found in the metal-only stage, not by the review) ECO 3's copy of its read bits needed 27
+       inverters in the east end, which had 16; the rest came from clusters up to 2.1 mm away.
+     - high
+     - The plan was revised once, with ECO 3 among its inputs: five clusters in the east end and 7
+       inverters, 2 a22oi, 2 nand2 and 10 buf_4 on top.
+     - spare plan and stage after the revision
+   * - S5
+     - Hold cannot be repaired in metal only, and no spare kind is a delay cell.
+     - medium
+     - One ``sg13g2_dlygate4sd3_1`` a cluster.
+     - spare-cell revision
+   * - S6
+     - A new flop joins the nearest chain flop's chain, which can lengthen one chain past 8 flops
+       over the shortest.
+     - medium
+     - A new flop joins only a chain that stays within 8 flops of the shortest.
+     - ECO 3's stage report (chain lengths before and after) and the own scan check
+   * - S7
+     - The field's path to the arbiters runs from the east end to the channel, and a register
+       point to mend it would shift the write's cycle that the interface gives exactly.
+     - medium
+     - No change to the rule: the path is combinational into the next decision, and the metal-only
+       stage must close it at the targets; the interface's cycle stays exact.
+     - ECO 3's sign-off, slack
+   * - S8
+     - Figures that change with the setting were not restated: slots open to increments, the frame
+       condition over 16 cycles at every eighth, ``SWEEP_CYCLES_c``, and the slot rate's tie to
+       ``LANES`` = 8.
+     - medium
+     - The setting table gives all four for every setting.
+     - specification, section Reservation period (ECO 3)
+   * - S9
+     - The bound of an epoch with a setting change covered one write only.
+     - medium
+     - The settings' matches nest, so any sequence of periods ends within the bound of the longest
+       period set; time at 3 adds its length plus 2P.
+     - ECO 3's bench (writes in mid-epoch)
+   * - S10
+     - Test gaps: each setting's exact figures, a split bank pair at a write, 4 to 3 to 4, the
+       field's reset by a core reset and not a ring reset, and mutants of the match constants.
+     - medium
+     - Added to ECO 3's bench where the ports show them (see the bench's report).
+     - ECO 3's bench, coverage and mutants
+   * - S11
+     - A spare that stands in for a smaller gate of another kind would leave an input floating.
+     - medium
+     - A spare takes a new cell of its own kind only, whose every input the change connects.
+     - ``flow/eco_metal.tcl``
+   * - S12
+     - Arithmetic: ECO 1's row summed to 98 and the spare area was misstated.
+     - low
+     - Figures taken from the plan's report and the layout.
+     - specification
+   * - S13
+     - The ring node's cluster had its flops on the core clock, useless for ring-domain logic.
+     - low
+     - Its flops join leaves of ``ring_clk``.
+     - spare-cell revision, clock check
+   * - S14
+     - "Fill unchanged" could mean filler cells or metal fill.
+     - low
+     - The layout has no metal fill; filler cells stay as they are, which sign-off's
+       ``base_layers`` judges.
+     - ECO 3's sign-off, frozen
+   * - S15
+     - The new clock sinks need an exception in the spare-cell revision's frozen clock tree.
+     - low
+     - ``except = ["spare_*"]`` with its reason.
+     - sign-off configuration of the spare-cell revision
+   * - S16
+     - Integration notes lacked the effect of ones already written into PRIORITY ``[9:8]``, how to
+       tell the revisions apart, and expiries dropped at every eighth.
+     - low
+     - The interface document's section ECO 3 revision states all three.
+     - interface document

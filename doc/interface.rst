@@ -816,6 +816,15 @@ restart the window count of a pending epoch: the epoch goes on under the new
 period from the count's current value, and its next reserved slot comes at the
 count's next match, within 2P cycles for a period of P slots. Pending epochs,
 their words already swept and ``SWEEP_CYCLES_c`` are not affected otherwise.
+Under continuous increments ``SWEEP_CYCLES_c`` reads 16,382 at 0, 8,194 at 1
+and 32,758 at 2.
+
+A timer expiry while an epoch is pending is dropped, as in the base, so a
+``PERIOD_c`` shorter than the sweep bound of the setting drops expiries while
+increments stream (at 2, every other expiry for a period under 32,773).
+Software that wrote ones into PRIORITY ``[9:8]`` of the earlier revisions,
+where they were ignored, now changes the reservation. A revision with the
+field is told apart by writing 1 to RESERVE and reading it back.
 
 .. list-table:: Sweep under continuous increments by RESERVE
    :header-rows: 1
@@ -830,8 +839,10 @@ their words already swept and ``SWEEP_CYCLES_c`` are not affected otherwise.
      - 32,773
    * - 3
      - no bound: as in the base, increments take every slot
-   * - changed during the epoch from period P1 to P2
-     - 4,096 max(P1, P2) + 8
+   * - changed during the epoch among the periods, P the longest set
+     - 4,096 P + 5
+   * - set to 3 for D cycles of the epoch, P the longest period set
+     - 4,096 P + 5 + D + 2P
 
 .. list-table:: Requests that meet on RESERVE
    :header-rows: 1

@@ -998,21 +998,21 @@ function is ECO 2's, and no existing instance is moved, removed or resized.
 Macros, pins, the clock tree's cells and places, the grid and TopMetal1 stay
 as they are.
 
-The plan is derived from the two changes already made. ECO 1's and ECO 2's
-patched RTL are synthesized again with the spare kinds alone (below), the same
-cone copy as the ECO stages (section ECO stages) gives the cells that each
-would have taken, and each new cell is laid where the ECO stage would have put
-it, at the median of the existing cells on its nets, in the layout that the ECO
-started from (``make spare-plan``, ``scripts/spare_plan.py``). Regions are
-found from the macros: each bank column's stretch of the lane channel (between
-the two bank rows, over the column and half of each gap beside it), the west
-end (west of column 0), the east end (east of column 3) and the ring node (its
-cells and 30 um around them). The result, in cells by kind and region:
+The plan is derived from the changes already made. The patched RTL of each is
+synthesized again with the spare kinds alone (below), the cone copy of the ECO
+stages (section ECO stages) gives the cells that it would have taken, and each
+new cell is laid where the ECO stage would have put it, at the median of the
+existing cells on its nets, in the layout that the change started from
+(``make spare-plan``, ``scripts/spare_plan.py``). Regions are found from the
+macros: each bank column's stretch of the lane channel (between the two bank
+rows, over the column and half of each gap beside it), the west end (west of
+column 0), the east end (east of column 3) and the ring node (its cells and
+30 um around them). Cells of each ECO by region:
 
-.. list-table:: Cells that ECO 1 and ECO 2 take on the spare kinds
+.. list-table:: Cells that each change takes on the spare kinds
    :header-rows: 1
 
-   * - ECO
+   * - change
      - column 0
      - column 1
      - column 2
@@ -1020,109 +1020,160 @@ cells and 30 um around them). The result, in cells by kind and region:
      - west
      - east
      - ring
+     - elsewhere
      - of them flops
-   * - ECO 1 (90 cells)
+   * - ECO 1 (81 cells)
      - 0
-     - 9
-     - 36
-     - 36
      - 7
+     - 27
+     - 18
+     - 7
+     - 19
+     - 0
+     - 3
+     - 8, in column 3
+   * - ECO 2 (129 cells)
+     - 5
+     - 5
+     - 5
+     - 7
+     - 0
+     - 94
+     - 13
+     - 0
+     - 4, in column 3
+   * - ECO 3 (163 cells)
+     - 0
+     - 4
      - 10
-     - 0
-     - 8, all in column 3
-   * - ECO 2 (122 cells)
-     - 5
-     - 5
-     - 5
+     - 21
      - 7
-     - 0
-     - 92
-     - 8
-     - 4, all in column 3
+     - 117
+     - 2
+     - 2
+     - 6, 4 in column 3 and 2 east
 
-By kind over both: 32 nor2, 30 inv, 28 buf_4 (fanout buffers of the
-synthesis, all in ECO 2's east end), 23 nand2, 23 nand3, 20 a22oi, 16 a21oi,
-14 nor3, 13 o21ai, 1 xnor2 and 12 flops. The window counts of ECO 1 and the
-flags of ECO 2 sit near the arbiters' and the configuration registers' loads,
-in column 3 and the east end, and the data flow of a setting (configuration
-registers in the east end, arbiters and schedulers along the channel, lanes in
-each column) puts the next change of the same kind in the same places.
+The window counts of ECO 1 and the flags of ECO 2 sit near the arbiters' and
+the configuration registers' loads, in column 3 and the east end. The data flow
+of a setting (configuration registers in the east end, arbiters and schedulers
+along the channel, lanes in each column) puts a later change of the same kind in
+the same places. The east end takes most because a changed read bit of a
+register is copied whole: the cone copy stops only at registers, ports and kept
+nets, and ECO 2's flags and ECO 3's field each rebuild their bits of the read
+multiplexer (about 25 cells a bit).
 
-Spares come in clusters of one mix, 26 logic cells, 3 flops and 2 tie cells:
+Spares come in clusters of one mix: 26 logic cells that a synthesis can use,
+3 flops, and 3 cells for repairs that a change in metal cannot otherwise make.
 
 .. list-table:: Cluster mix
    :header-rows: 1
 
    * - kind
      - count
-     - reason
+     - use
    * - ``sg13g2_inv_1``
      - 4
-     - 30 of 200 logic cells in the plan
+     - logic
    * - ``sg13g2_buf_4``
      - 3
-     - fanout and repeaters on long new nets, which a change in metal cannot
-       buffer otherwise
+     - fanout and long new nets, which a change in metal cannot buffer
+       otherwise
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 3, 4
-     - 23 and 32 in the plan
+     - logic
    * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
      - 3, 2
-     - 23 and 14
+     - logic
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
      - 2, 2, 2
-     - 16, 13 and 20, the read multiplexers and next-state terms
+     - read multiplexers and next-state terms
    * - ``sg13g2_xnor2_1``
      - 1
-     - counters (1 in the plan)
+     - counters
    * - ``sg13g2_sdfrbpq_1``
      - 3
      - the design's scan flop
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new short path
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a long new net, since none can be added
+
+A mux2 was offered to the plan's synthesis and taken by neither ECO 1 nor
+ECO 2, so it is not a spare kind. A region gets as many clusters as the change
+that needs most there requires, by logic cells (26 a cluster) and by flops (3 a
+cluster), and at least one. Where a kind is still short, the region gets those
+cells on top, shared over its clusters. The plan's script fails unless
+``flow/spare_settings.tcl`` holds exactly these numbers.
+
+.. list-table:: Spare clusters and cells on top
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - cells on top
+   * - column 0, column 1
      - 1, 1
-     - the cluster's tie cells
+     - none
+   * - column 2
+     - 2
+     - 3 o21ai
+   * - column 3
+     - 3
+     - none (ECO 1's 8 flops)
+   * - west
+     - 1
+     - none
+   * - east
+     - 5
+     - 2 a22oi, 10 buf_4, 7 inv, 2 nand2
+   * - ring node
+     - 1
+     - 2 a22oi, 1 inv
 
-A region gets as many clusters as the larger ECO needs there, by logic cells
-(26 a cluster) and by flops (3 a cluster), and at least one: column 0 one,
-column 1 one, column 2 two, column 3 three (ECO 1's 8 flops), the west end one,
-the east end four (ECO 2's 92 cells) and the ring node one. That is 13
-clusters: 338 logic spares, 39 spare flops and 26 tie cells, 403 cells, about
-6,800 um2 (0.16% of the core's cell area), and none in the gaps between bank
-columns. A mux2 was offered to the plan's synthesis as a kind and taken by
-neither ECO, so it is not a spare kind.
+That is 14 clusters and 475 spare cells (42 flops), with 150 tie cells, 625
+cells and 7,688 um2 in all (0.74% of the standard-cell area), and none in the
+gaps between bank columns. The first plan, from ECO 1 and ECO 2 alone, had four
+clusters in the east end with other cells on top. ECO 3's copy then found the
+east end short of 11 inverters and 2 a21oi, which it could take only from
+clusters up to 2.1 mm away, so the plan was revised once, with ECO 3 added to
+its inputs. The revision is a finding of the plan (design review, case S4).
 
-Placement is by query: each region's box comes from the macros as above, and
-its clusters' centres are spread evenly over the box (along the channel's
-middle in a column, over the rows of the logic in the east and west ends, at
-the ring node's cells' centre). The filler is taken out, every existing cell is
-locked, the cluster's cells are put at its centre and legalized into free
-sites nearby, and the filler is put back. The tie nets are routed
-incrementally.
+Placement is by query. Each region's cells are cut into equal slices along the
+longer side of their spread, and the median cell of a slice is a cluster's
+centre, so the clusters lie where the region's logic lies. The filler is taken
+out, every existing cell is locked, each cluster's cells are put at its centre
+and legalized into free sites nearby (at most 63 um away), and the filler is
+put back. The tie and clock nets are routed incrementally.
 
-Each logic spare has every input on its cluster's ``sg13g2_tielo``, its output
-open, and carries dont_touch, so no repair uses it. A spare flop has D, SCD,
-SCE and RESET_B on the cluster's ``sg13g2_tielo``: it is held in reset, its Q
-is 0 and it is in no scan chain. Its CLK joins, at this stage, the nearest
-leaf net of the ungated core clock with fewer than eight sinks (the Liberty
-fanout limit), so that a change in metal never touches the clock's wiring; the
-own clock check then judges the spare flops with every other sink (insertion
-within 3.0 ns and skew within 0.7 ns). The ``sg13g2_tiehi`` is for a change that
-needs a constant 1.
+Each logic spare has every input low, through ``sg13g2_tielo`` cells of at
+most eight loads each (the Liberty fanout limit), its output open, and carries
+dont_touch, so no repair uses it. Each cluster also has one ``sg13g2_tiehi``
+with its output open, for a change that needs a constant 1. A diode spare is
+left unconnected. A spare flop has D, SCD, SCE and RESET_B low: it is held in
+reset, its Q is 0, and it is in no scan chain. Its CLK joins, at this stage,
+the nearest leaf net of its clock with fewer than eight sinks, so that a change
+in metal never touches the clock's wiring: the core clock for every cluster but
+the ring node's, whose flops are on ``ring_clk``. The own clock check judges the
+spare flops with every other sink (insertion within 3.0 ns and skew within
+0.7 ns).
 
-A change in metal alone that uses a spare flop takes its RESET_B from the
-nearest branch of the core reset's net, SCE from the nearest branch of
-``scan_en``, D from the new logic, and joins a core chain ahead of the nearest
-chain flop: the spare's SCD takes that flop's old SCD net and that flop's SCD
-the spare's Q, so the chain grows by one and the core chains still differ by at
-most 8 flops. A logic spare takes its inputs from the new nets, and loses its
-tie connections.
+A change in metal that uses a spare flop takes its RESET_B from the nearest
+branch of the reset net with room under the fanout limit, SCE from the nearest
+such branch of ``scan_en``, D from the new logic, and joins a core chain ahead
+of the nearest flop of a chain that stays within 8 flops of the shortest: the
+spare's SCD takes that flop's old SCD net and that flop's SCD the spare's Q. A
+logic spare takes the new cell of its own kind, whose every input the change
+connects, so that no input floats, and loses its tie connections.
 
 Sign-off compares the spare-cell revision with ECO 2's DEF: ports, pins and
 their order, outline, placement (no start cell moved or removed) and the clock
 tree's cells and places, with the spare flops as its only new sinks, and
-TopMetal1 and TopVia1 unchanged; the equivalence check compares it with ECO 2's
-synthesized netlist. The project's own count of moved, removed and resized
-existing instances must be 0.
+TopMetal1 and TopVia1 unchanged. Its goals hold cells moved, removed and
+resized at 0, and the equivalence check compares it with ECO 2's synthesized
+netlist. The stage's own count of moved, removed and resized existing instances
+must be 0.
 
 Reservation period (ECO 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1174,40 +1225,53 @@ reset sets the field to 0; a ring reset alone leaves it.
 
 Sweep bound under continuous increments. With period P, every slot that is not
 reserved goes to an increment and the sweep takes only reserved slots or
-merges. A bank has a read slot every 2 cycles, so reserved slots of bank 0 are
+merges. At ``LANES`` = 8 a bank has a read slot every 2 cycles, so reserved slots of bank 0 are
 2P cycles apart, the first within 2 cycles of the epoch's first pending cycle
 (the count is 1 after the first read slot of bank 1 and matches at every
 setting), and word 2j+1 is read one cycle after word 2j. Word 4,095 is read at
 most 2P x 2,047 + 3 cycles after the start and written 5 cycles later, so the
-epoch ends within 4,096 P + 5 cycles of its start:
+epoch ends within 4,096 P + 5 cycles of its start, and ``SWEEP_CYCLES_c``,
+which counts from the first read issue, reads 4,094 P + 6 in that case:
 
 .. list-table:: Sweep bound and frame condition by setting
    :header-rows: 1
 
    * - RESERVE
      - sweep bound under continuous increments (cycles)
-     - read slots of a bank pair in eight cycles left to increments for the
-       frame goal of 32,768 cycles (readout needs one)
+     - ``SWEEP_CYCLES_c`` then
+     - read slots of a bank pair open to increments during an epoch
+     - of them usable by increments for the frame goal of 32,768 cycles
+       (readout needs one in eight)
    * - 0, every fourth
      - 16,389 (16,384 plus the loop latency of 5)
-     - 5
+     - 16,382
+     - 6 in any 8 cycles
+     - 5 in 8
    * - 1, every second
      - 8,197
-     - 3
+     - 8,194
+     - 4 in any 8 cycles
+     - 3 in 8
    * - 2, every eighth
      - 32,773
-     - 6
+     - 32,758
+     - 14 in any 16 cycles
+     - 12 in 16
    * - 3, none
      - none: the sweep takes no slot while increments take all, as in the
        base
-     - 7
+     - none
+     - 8 in 8
+     - 7 in 8
 
-A write during an epoch from period P1 to P2: the words read so far stay read,
-the next reserved slot comes within 2 P2 cycles, and the rest follow every
-2 P2 cycles, so the epoch ends within 4,096 max(P1, P2) + 8 cycles of its start.
-A write to 3 during an epoch gives the base's strict priority from the next
-cycle, and a write back to a period resumes the reservation at the count's next
-match. The frame condition of a setting holds for the increments' rate during an
+The settings' matches nest: a count that matches at every eighth (count = 1)
+matches at every fourth (count ``[1:0]`` = 1), and that one at every second
+(count ``[0]`` = 1). So under any sequence of writes among the periods during an
+epoch, the sweep is offered at least the slots of the longest period set, P, and
+the epoch ends within 4,096 P + 5 cycles of its start, as under that period
+alone. A write of 3 during an epoch gives the base's strict priority from the
+next cycle, and a write back to a period resumes the reservation at the count's
+next match, within 2 P cycles, so D cycles at 3 add at most D + 2 P cycles. The frame condition of a setting holds for the increments' rate during an
 epoch; above it the frame stretches while an epoch runs, as in ECO 1.
 
 ECO 3 adds 2 flops for the field, one count flop in each of the four arbiters,
