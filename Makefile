@@ -323,9 +323,10 @@ ci-lowpower:
 	signoff run $(LOWPOWER_CONFIG) --early build/pdc_slice_$(LOWPOWER_NAME)/placed.def -j 4 --out build/signoff/ci-lowpower-early
 
 # ECO revisions: the base sources with the patches of eco/ applied in order, rev1 after ECO 1 and
-# rev2 after both. Files whose content is unchanged keep their dates.
+# rev2 after both, rev3 after ECO 3 too. Files whose content is unchanged keep their dates.
 ECO1_PATCHES := eco/eco1_slot_reservation.patch
 ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_saturation_flag.patch
+ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3_reservation_period.patch
 
 define eco_copy
 	rm -rf $(ECO_DIR)/$(1).next && mkdir -p $(ECO_DIR)/$(1).next $(ECO_DIR)/$(1)
@@ -339,3 +340,4 @@ endef
 eco-sources:
 	$(call eco_copy,rev1,$(ECO1_PATCHES))
 	$(call eco_copy,rev2,$(ECO2_PATCHES))
+	$(call eco_copy,rev3,$(ECO3_PATCHES))
