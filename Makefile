@@ -337,6 +337,30 @@ define eco_copy
 	rm -rf $(ECO_DIR)/$(1).next
 endef
 
+# ECO 3's RTL with RESERVE held at its reset value against ECO 2's, by the open synthesis suite's
+# equivalence passes; the kept case holds it at 1 (every second slot) and must not prove
+RESET_EQUIV_DIR := build/eco/reset_equiv
+RESET_EQUIV_MODELS := --model $(BANK)=$(KIT)/sg13g2_sram/verilog/$(BANK).v \
+  --model $(PALETTE)=$(KIT)/sg13g2_sram/verilog/$(PALETTE).v \
+  --clock-gate sg13g2_slgcp_1=$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+define reset_equiv
+	@mkdir -p $(RESET_EQUIV_DIR)
+	$(PYTHON_EXE) scripts/blackbox_stub.py $(RESET_EQUIV_MODELS) --output $(RESET_EQUIV_DIR)/models.v
+	sed -e "s#@STUBS@#$(RESET_EQUIV_DIR)/models.v#" -e "s#@FIELD@#$(1)#" \
+	  -e "s#@GOLD@#$(sort $(wildcard $(ECO_DIR)/rev2/rtl/*.sv))#" -e "s#@GATE@#$(sort $(wildcard $(ECO_DIR)/rev3/rtl/*.sv))#" \
+	  scripts/eco3_reset_equiv.ys > $(RESET_EQUIV_DIR)/$(2).ys
+endef
+.PHONY: equivalence-eco3-reset equivalence-eco3-reset-bad
+equivalence-eco3-reset: eco-sources
+	$(call reset_equiv,2'b00,reset)
+	yosys -q -l $(RESET_EQUIV_DIR)/reset.log $(RESET_EQUIV_DIR)/reset.ys > /dev/null || { tail -20 $(RESET_EQUIV_DIR)/reset.log; exit 1; }
+	@grep "Equivalence successfully proven" $(RESET_EQUIV_DIR)/reset.log
+equivalence-eco3-reset-bad: eco-sources
+	$(call reset_equiv,2'b01,reset_bad)
+	! yosys -q -l $(RESET_EQUIV_DIR)/reset_bad.log $(RESET_EQUIV_DIR)/reset_bad.ys > /dev/null
+	@grep "Of those cells" $(RESET_EQUIV_DIR)/reset_bad.log | tail -1
+	@echo "kept case: RESERVE held at 1 does not prove, as it must not"
+
 eco-sources:
 	$(call eco_copy,rev1,$(ECO1_PATCHES))
 	$(call eco_copy,rev2,$(ECO2_PATCHES))
