@@ -117,11 +117,27 @@ signoff-spef-eco:
 # Hand-off views of both revisions and the grade, the ECO revision's made by the same rules from ECO 2's database
 # alone: VIEW_DB names the database, while the base flow's stages keep to build/pdc_slice. Each
 # revision's views must be byte for byte the files that its sign-off configuration names.
-views: views-base views-eco views-grade views-compact views-lowpower
+views: views-base views-eco views-grade views-compact views-lowpower views-spares views-eco3
 
 views-eco:
 	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco2 VIEW_CONFIG=$(ECO_CONFIG) VIEWS_DIR=build/views_eco
 	$(MAKE) check-views-source-bad VIEWS_DIR=build/views_eco
+
+# the spare-cell and ECO 3 revisions, each with its list of spare cells (instance, kind, place, state)
+SPARES_CONFIG := signoff/pdc_slice_spares.toml
+ECO3_CONFIG := signoff/pdc_slice_eco3.toml
+.PHONY: views-spares views-eco3
+build/views_%/pdc_slice_spare_cells.tsv: $(ECO_DIR)/%/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_list.py $< --output $@
+
+views-spares: build/views_spares/pdc_slice_spare_cells.tsv
+	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/spares VIEW_CONFIG=$(SPARES_CONFIG) VIEWS_DIR=build/views_spares \
+	  VIEW_EXTRAS=build/views_spares/pdc_slice_spare_cells.tsv
+
+views-eco3: build/views_eco3/pdc_slice_spare_cells.tsv
+	$(MAKE) views-base VIEW_DB=$(ECO_DIR)/eco3 VIEW_CONFIG=$(ECO3_CONFIG) VIEWS_DIR=build/views_eco3 \
+	  VIEW_EXTRAS=build/views_eco3/pdc_slice_spare_cells.tsv
 
 # The 100 MHz grade of the base revision: the same stages from constraints/100mhz and
 # flow/grade_100mhz.tcl, in folders of their own (build/pdc_slice_100mhz, build/flow_100mhz, ...).

@@ -1284,24 +1284,52 @@ Metal-only stage
 ECO 3's patch (``eco/eco3_reservation_period.patch``, on ECO 2's RTL and bench)
 is synthesized with the spare kinds alone, and the cone copy of the ECO stages
 gives the new cells against ECO 2's synthesis, reusing existing nets whose
-function is proven equal. A script then gives each new cell a free spare of its
-kind: the one nearest the median of the existing pins on its nets, by query, in
-an order that takes the cells with fixed neighbours first. A new register takes
-the spare flop nearest the driver of its data, and joins the reset, scan enable
-and a chain as above. A new constant takes the nearest cluster's tie net.
-Cells that the change leaves without loads stay where they are, their outputs
-open: nothing is removed. A new net whose pins lie far apart is driven through
-``sg13g2_buf_4`` spares along its path, chosen the same way.
+function is proven equal. ``flow/eco_metal.tcl`` then makes the change in metal
+alone, in this order:
 
-Used spares lose their tie connections and dont_touch. Nothing else in the base
-layers changes: no cell is added, removed, moved or resized, the fill is
-unchanged, and TopMetal1 and TopVia1 are unchanged. Only the nets whose pins
-changed are routed again; every other net's wiring is held where the router
-would move it. Timing closes at the requirements' targets with the ECO
-revision's bars and the spares where they lie; a failing path is mended in
-metal only, with another spare or another point of a register. Sign-off's
-frozen check with ``base_layers`` from the spare-cell revision's DEF is the
-check that the change is in metal alone.
+#. The kept nets' old drivers move to nets of their own. The cells that this
+   leaves without loads stay where they are and join the free spares of their
+   kind, since they stand where the old logic stood.
+#. Buffers that the synthesis put into the cones are left out, their loads on
+   their inputs.
+#. Each cell gets a point: the median of the places where the logic that it
+   feeds ends (the old driver of a kept net, or a register whose next state it
+   feeds), so that a cone stays beside its target and only its inputs travel.
+   A new register's point is the median of the existing drivers at the start
+   of its next-state cone.
+#. By greed, the cell nearest to a free spare of its kind takes it, until every
+   cell has one. A taken spare loses its tie connections and dont_touch.
+#. An input of a taken spare moves to the branch of its signal (behind the
+   design's buffers and inverter pairs) nearest to it with room under the
+   fanout limit.
+#. New flops join the reset, scan enable and a chain as in section Spare
+   cells.
+#. Long nets get repeaters: loads farther than 900 um from their driver, on
+   the side of the farthest, move behind a free buffer on the way (within the
+   reach, each step ending nearer to the far end than the last), or else two
+   free inverters of one cluster. On an existing net only the loads that the
+   change added move.
+#. A net over the fanout limit gives groups of up to eight loads to the free
+   buffer (or inverter pair) nearest to each group.
+
+Nothing is added, removed, moved or resized, and the filler, TopMetal1 and
+TopVia1 stay as they are. The nets whose pins changed lose their wires, and a
+routing session from the edited DEF (``flow/eco_metal_route.tcl``) turns every
+other net into a special net whose wires are special wires of the same shapes
+(RECT patches included, and a clock wire grown by its wider spacing), so that
+the router takes them as fixed, and routes the changed nets alone. A held wire
+that blocks a changed net (a marker of the router's with both, mostly beside a
+spare's pin that nothing used when the wire was laid) is released and routed
+again in the next round, with the held nets whose wires pass within 1.5 um of
+such a marker, for at most four rounds; the released nets are listed. The
+routes of the changed and released nets are then put into the edited DEF
+(``scripts/def_splice.py``), whose other wiring is the start's.
+
+Timing must close at the requirements' targets with the ECO revision's bars
+and the spares where they lie; a failing path is mended in metal only, with
+another spare or another register point. Sign-off's frozen check with
+``base_layers`` from the spare-cell revision's DEF is the check that the change
+is in metal alone.
 
 Protocol models
 ---------------

@@ -53,7 +53,7 @@ def main():
 
     if args.sums:
         views = sorted(path for path in pathlib.Path(args.views).iterdir()
-                       if path.is_file() and path.suffix in {".gds", ".def", ".lef", ".v", ".lib", ".spef", ".sdc"})
+                       if path.is_file() and path.suffix in {".gds", ".def", ".lef", ".v", ".lib", ".spef", ".sdc", ".tsv"})
         if not views:
             failures.append(f"no view in {args.views}")
         with open(args.sums, "w") as out:
