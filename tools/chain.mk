@@ -74,6 +74,56 @@ equivalence-chain-eco: $(addsuffix /passed,$(ECO_CHAIN_LINKS))
 	python3 tools/chain_summary.py $(ECO_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary.txt; status=$$?; cat $(ECO_CHAIN_DIR)/summary.txt; \
 	  exit $$status
 
+# The spare-cell revision against ECO 2, both routed, registers paired and chains compared (the spares'
+# outputs reach nothing); ECO 3 as ECO 2, from its patched RTL to its synthesis on the spare kinds
+# and on to its routed netlist.
+SPARES_ROUTED := $(ECO_DIR)/spares/final.v
+ECO3_RTL_COPY := $(ECO_DIR)/rev3/rtl
+ECO3_SYNTH := $(ECO_DIR)/rev3_spare/synth.v
+ECO3_STAGES := $(ECO_DIR)/rev3_spare/synth/stages
+ECO3_ROUTED := $(ECO_DIR)/eco3/final.v
+$(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/eco2_spares,$(ECO_ROUTED),$(SPARES_ROUTED),tools/eqcheck_routed.yaml,))
+
+$(ECO_CHAIN_DIR)/rtl_synth_eco3.sum: FORCE
+	$(call content_sum,$(ECO3_RTL_COPY)/*.sv $(ECO3_SYNTH) $(ECO3_STAGES)/* tools/eqcheck_eco_synth.yaml $(SLOW_LIBS),$(EQCHECK) --version && $(GATESYN) --version && echo LANES=$(LANES))
+
+$(ECO_CHAIN_DIR)/rtl_synth_eco3/passed: $(ECO_CHAIN_DIR)/rtl_synth_eco3.sum
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(GATESYN) ref --top pdc_slice -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/findings.txt \
+	  -o $(@D)/in/ref.v $(ECO3_RTL_COPY)/*.sv > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	cp $(ECO3_SYNTH) $(@D)/in/synth.v
+	cp -r $(ECO3_STAGES) $(@D)/in/stages
+	sed 's|@LIBS@|$(CHAIN_LIBS)|' tools/eqcheck_eco_synth.yaml > $(@D)/job.yaml
+	cd -P $(@D) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	@grep "Verdict:" $(@D)/eqcheck.log
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(@D)/eqcheck.log
+	touch $@
+
+$(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed_eco3,$(ECO3_SYNTH),$(ECO3_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
+
+ECO3_CHAIN_LINKS := $(ECO_CHAIN_DIR)/eco2_spares $(ECO_CHAIN_DIR)/rtl_synth_eco3 $(ECO_CHAIN_DIR)/synth_routed_eco3
+.PHONY: equivalence-chain-eco3 equivalence-chain-eco3-bad
+equivalence-chain-eco3: $(addsuffix /passed,$(ECO3_CHAIN_LINKS))
+	python3 tools/chain_summary.py $(ECO3_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary_eco3.txt; status=$$?; \
+	  cat $(ECO_CHAIN_DIR)/summary_eco3.txt; exit $$status
+
+# ECO 3's routed netlist with one weight-product gate changed must not prove against its synthesis
+ECO3_BAD_DIR := $(ECO_CHAIN_DIR)/synth_routed_eco3_bad
+$(ECO3_BAD_DIR).sum: FORCE
+	$(call content_sum,$(ECO3_SYNTH) $(ECO3_ROUTED) $(WEIGHT_CASE)/generate.py tools/eqcheck_eco_routed.yaml $(SLOW_LIBS),$(EQCHECK) --version)
+
+$(ECO3_BAD_DIR)/failed: $(ECO3_BAD_DIR).sum
+	@mkdir -p $(ECO_CHAIN_DIR)
+	python3 $(WEIGHT_CASE)/generate.py --liberty $(firstword $(SLOW_LIBS)) $(ECO3_ROUTED) $(ECO_CHAIN_DIR)/eco3_weight_product_gate.v
+	$(call chain_inputs,$(ECO3_BAD_DIR),$(ECO3_SYNTH),$(ECO_CHAIN_DIR)/eco3_weight_product_gate.v,tools/eqcheck_eco_routed.yaml,scan_out)
+	cd -P $(ECO3_BAD_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -E "Found difference for PO|suspect|Verdict:" eqcheck.log; [ $$status -eq 1 ]
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO3_BAD_DIR)/eqcheck.log
+	grep -q "Found difference for PO: u_compositor.s4_weight_product_q" $(ECO3_BAD_DIR)/eqcheck.log
+	touch $@
+
+equivalence-chain-eco3-bad: $(ECO3_BAD_DIR)/failed
+
 # The bad case changes one gate of a weight product in the routed netlist, and the placed-to-routed
 # proof must then end not equivalent (exit 1) at a s4_weight_product_q register.
 BAD_DIR := $(CHAIN_DIR)/placed_routed_bad
@@ -96,6 +146,7 @@ equivalence-chain-bad: $(BAD_DIR)/failed
 equivalence-chain-all:
 	$(MAKE) equivalence-chain GRADE= VARIANT=
 	$(MAKE) equivalence-chain-eco GRADE= VARIANT=
+	$(MAKE) equivalence-chain-eco3 GRADE= VARIANT=
 	$(MAKE) equivalence-chain GRADE=$(GRADE_NAME) VARIANT=$(GRADE_NAME)
 	$(MAKE) equivalence-chain GRADE= VARIANT=$(COMPACT_NAME)
 	$(MAKE) equivalence-chain GRADE= VARIANT=$(LOWPOWER_NAME)

@@ -7,6 +7,8 @@ PYTHON_EXE ?= python3
 VIEWS_DIR := build/views
 VIEW_DB ?= $(DB_DIR)
 VIEW_CONFIG ?= $(CONFIG)
+# further hand-off files of a revision, made before the views are summed
+VIEW_EXTRAS ?=
 VIEW_LOG_DIR := $(VIEWS_DIR)/logs
 VIEW_CORNERS := slow typ fast
 export VIEWS_DIR VIEW_CORNERS
@@ -79,7 +81,7 @@ $(VIEWS_DIR)/pdc_slice_%.lib: $(VIEWS_DIR)/pdc_slice_%.spef $(MODEL_SDC)
 # every view present, the corners' SPEFs at sign-off's ratios, the timing views and constraints
 # read back against the netlist
 $(VIEWS_DIR)/checked: $(VIEW_COPIES) $(VIEWS_DIR)/pdc_slice.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS) \
-  flow/views_spef.tcl flow/views_check.tcl scripts/views_source_check.py $(VIEW_CONFIG)
+  flow/views_spef.tcl flow/views_check.tcl scripts/views_source_check.py $(VIEW_CONFIG) $(VIEW_EXTRAS)
 	rm -f $@
 	$(VIEW_STA) flow/views_spef.tcl > $(VIEW_LOG_DIR)/spef.log 2>&1 || { cat $(VIEW_LOG_DIR)/spef.log; exit 1; }
 	@cat $(VIEW_LOG_DIR)/spef.log
