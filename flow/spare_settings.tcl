@@ -12,10 +12,10 @@ set spare_mix {
   sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 2 sg13g2_xnor2_1 1 sg13g2_sdfrbpq_1 3
   sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2
 }
-set spare_clusters {column0 1 column1 1 column2 2 column3 3 west 1 east 4 ring 1}
+set spare_clusters {column0 1 column1 1 column2 2 column3 3 west 1 east 5 ring 1}
 set spare_extra {
   column2 {sg13g2_o21ai_1 3}
-  east {sg13g2_a22oi_1 4 sg13g2_buf_4 13 sg13g2_nand2_1 5 sg13g2_nand3_1 1}
+  east {sg13g2_a22oi_1 2 sg13g2_buf_4 10 sg13g2_inv_1 7 sg13g2_nand2_1 2}
   ring {sg13g2_a22oi_1 2 sg13g2_inv_1 1}
 }
 set spare_ring_margin 30.0
