@@ -262,6 +262,8 @@ dict for {name cell} $cells {
 }
 
 # spares by greed: the cell nearest to a free spare of its kind takes it, until all have one
+# spares and freed cells that the change takes, whose loads may move to repeaters
+set used {}
 set placed {}
 set taken {}
 while {[dict size $taken] < [dict size $cells]} {
@@ -281,6 +283,7 @@ while {[dict size $taken] < [dict size $cells]} {
   if {$best eq ""} { stage_fail "spares left for none of the remaining cells" }
   lassign $best name spare
   dict set taken $name $spare
+  dict set used [$spare getName] 1
   dict set placed $name [location $spare]
   set master [dict get $cells $name master]
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
@@ -446,6 +449,7 @@ proc free_buffers {} {
   return $found
 }
 proc take {inst} {
+  dict set ::used [$inst getName] 1
   set master [[$inst getMaster] getName]
   dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
   $inst setDoNotTouch 0
@@ -459,7 +463,7 @@ proc relieve {net} {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend loads $iterm }
     }
     set origin [location $driver]
-    set new_loads [lmap iterm $loads { expr {[string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+    set new_loads [lmap iterm $loads { expr {[dict exists $::used [[$iterm getInst] getName]] ? $iterm : [continue]} }]
     if {[string match ${::eco}_* [$net getName]] || ![llength $new_loads]} {
       set order [lsort -integer -decreasing -index 0 [lmap iterm $loads { list [distance [location [$iterm getInst]] $origin] $iterm }]]
     } else {
@@ -550,7 +554,7 @@ proc repeat {net} {
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-      if {![string match ${::eco}_* [$net getName]] && ![string match spare_* [[$iterm getInst] getName]]} continue
+      if {![string match ${::eco}_* [$net getName]] && ![dict exists $::used [[$iterm getInst] getName]]} continue
       if {[distance [location [$iterm getInst]] $origin] > $::reach} { lappend far $iterm }
     }
     if {![llength $far]} return
@@ -634,6 +638,33 @@ foreach name [dict keys $touched] {
   if {[loads_of $net] > 8} { relieve $net }
 }
 puts $summary "$eco: [llength [free_buffers]] free buffers and [llength [dict get $free sg13g2_inv_1]] spare inverters left"
+
+# Slew: with the wires estimated from the placement, a net with a load over the slew limit has its
+# far loads moved behind repeaters at a third of the reach, twice over.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  report_check_types -max_slew -violators > $stage_reports/${eco}_slew_$pass.rpt
+  set slow {}
+  set handle [open $stage_reports/${eco}_slew_$pass.rpt]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [dict exists $touched [$net getName]]} { dict set slow [$net getName] $net }
+  }
+  close $handle
+  puts $summary "$eco: slew pass $pass, [dict size $slow] touched nets with a load over the limit"
+  if {![dict size $slow]} break
+  set reach_kept $reach
+  set first_kept $first_reach
+  set reach [expr {$reach_kept / 3}]
+  set first_reach [expr {$reach_kept / 3}]
+  dict for {name net} $slow { repeat $net }
+  set reach $reach_kept
+  set first_reach $first_kept
+}
 
 # nets over the fanout limit that no buffer could relieve
 set over {}

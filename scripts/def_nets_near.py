@@ -14,7 +14,7 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
     boxes = [tuple(float(v) for v in line.split()) for line in open(args.boxes) if line.strip()]
-    skip = set(open(args.skip).read().split()) if args.skip else set()
+    skip = set(name.replace('\\', '') for name in open(args.skip).read().split()) if args.skip else set()
     units = 1000.0
     margin = args.distance
     grown = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in boxes]
@@ -36,7 +36,7 @@ def main():
             if not inside:
                 continue
             if text.startswith('- '):
-                name = text.split()[1]
+                name = text.split()[1].replace('\\', '')
                 previous = None
             if re.search(r'\b(ROUTED|NEW|FIXED|COVER)\b', text):
                 previous = None

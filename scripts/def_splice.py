@@ -22,7 +22,7 @@ def net_entries(lines):
             continue
         if text.startswith('- '):
             start = index
-            name = text.split()[1]
+            name = text.split()[1].replace('\\', '')
         if start is not None and text.endswith(';'):
             entries[name] = (start, index)
             start = None
@@ -38,7 +38,7 @@ def main():
     args = parser.parse_args()
     base = open(args.base).read().split('\n')
     routed = open(args.routed).read().split('\n')
-    names = [name for name in open(args.nets).read().split('\n') if name]
+    names = sorted(set(name.replace('\\', '') for name in open(args.nets).read().split('\n') if name))
     base_entries = net_entries(base)
     routed_entries = net_entries(routed)
     replace = {}
