@@ -325,3 +325,29 @@ eco-base-sweep: eco-sources
 	grep -E "^(FIGURE base_sweep|sweep: )" $(ECO_DIR)/base_sweep.log
 	grep -q "^FIGURE base_sweep_words_at_limit [0-9]" $(ECO_DIR)/base_sweep.log
 	grep -q "^BENCH PASS" $(ECO_DIR)/base_sweep.log
+
+# The spare-cell and ECO 3 revisions, by the ECO revision's checks on their own databases, each with
+# the parasitics of its own sign-off run for the clock check; the SRAM pin runs of ECO 3 take its
+# patched RTL, its synthesis on the spare kinds, its routed netlist and its bench.
+SPARES_SIGNOFF_SPEF ?= build/signoff/pdc_slice_spares/parasitics
+ECO3_SIGNOFF_SPEF ?= build/signoff/pdc_slice_eco3/parasitics
+.PHONY: own-checks-spares own-checks-eco3
+define revision_spef
+	mkdir -p build/checks_eco/$(1)/spef
+	cp $(2)/slow_1p08V_125C.spef build/checks_eco/$(1)/spef/slow.spef
+	cp $(2)/typ_1p20V_25C.spef build/checks_eco/$(1)/spef/typ.spef
+	cp $(2)/fast_1p32V_m40C.spef build/checks_eco/$(1)/spef/fast.spef
+endef
+own-checks-spares:
+	$(call revision_spef,spares,$(SPARES_SIGNOFF_SPEF))
+	$(MAKE) check-scan-eco check-x-eco check-clock-eco check-tm2-eco check-frozen-eco ECO_DB_DIR=build/eco/spares \
+	  ECO_START_DIR=build/eco/eco2 ECO_RTL_DIR=build/eco/rev2/rtl ECO_SYNTH=build/eco/rev2/synth.v
+	$(MAKE) check-sram-pins-eco SRAM_PIN_DIR=build/checks_eco/spares/sram_pins SRAM_PIN_ECO_FINAL=build/eco/spares/final.v
+
+own-checks-eco3:
+	$(call revision_spef,eco3,$(ECO3_SIGNOFF_SPEF))
+	$(MAKE) check-scan-eco check-x-eco check-clock-eco check-tm2-eco check-frozen-eco ECO_DB_DIR=build/eco/eco3 \
+	  ECO_START_DIR=build/eco/spares ECO_RTL_DIR=build/eco/rev3/rtl ECO_SYNTH=build/eco/rev3_spare/synth.v
+	$(MAKE) check-sram-pins-eco SRAM_PIN_DIR=build/checks_eco/eco3/sram_pins SRAM_PIN_ECO_RTL_DIR=build/eco/rev3/rtl \
+	  SRAM_PIN_ECO_SYNTH=build/eco/rev3_spare/synth.v SRAM_PIN_ECO_FINAL=build/eco/eco3/final.v \
+	  SRAM_PIN_ECO_BENCH=build/eco/rev3/tb
