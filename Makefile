@@ -52,17 +52,37 @@ ci-eco: eco-sources $(ECO_DIR)/rev2/synth.v
 
 ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 
-# Whole sign-off from a clean checkout: all five implementations to GDS (the base, both ECOs, the
-# grade, the compact and the low-power derivatives), then the command in pairs side by side, since two
-# runs at once fill the memory: the base with the ECO revision (and ECO 1's frozen figures against the
-# base), then the grade with the compact derivative, then the low-power derivative alone. The
+# ECO 3's bench, coverage and mutants on its patched RTL, and its RTL against ECO 2's at the reset value
+ci-eco3: eco-sources
+	signoff run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-eco3-bench
+	$(MAKE) equivalence-eco3-reset equivalence-eco3-reset-bad
+
+# Whole sign-off from a clean checkout: all seven implementations to GDS (the base, both ECOs, the
+# grade, the compact and the low-power derivatives, the spare-cell revision and ECO 3 in metal), then
+# the command in pairs side by side, since two runs at once fill the memory: the base with the ECO
+# revision (and ECO 1's frozen figures against the base), then the grade with the compact derivative,
+# then the low-power derivative alone, then the spare-cell revision with ECO 3. The
 # project's own checks, the hand-off views and the equivalence chain of every delivered netlist
 # follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
 # released layouts are byte for byte those of releases 1.0.1, 1.1, 1.2 and 1.3.
-signoff: gds eco1 eco2 grade compact lowpower signoff-run signoff-derivatives signoff-lowpower signoff-spef \
-  signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower own-checks own-checks-eco views \
-  own-checks-grade own-checks-compact own-checks-lowpower equivalence-chain-all equivalence-chain-bad \
-  signoff-inputs-check check-release-files
+signoff: gds eco1 eco2 grade compact lowpower spares eco3 signoff-run signoff-derivatives signoff-lowpower \
+  signoff-revisions signoff-spef signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower \
+  own-checks own-checks-eco views own-checks-grade own-checks-compact own-checks-lowpower own-checks-spares \
+  own-checks-eco3 spare-plan equivalence-eco3-reset equivalence-eco3-reset-bad equivalence-chain-all \
+  equivalence-chain-bad equivalence-chain-eco3-bad signoff-inputs-check check-release-files
+
+# the spare-cell and ECO 3 revisions side by side
+SIGNOFF_REVISION_INPUTS := build/signoff/inputs_revisions.sha256
+.PHONY: signoff-revisions
+signoff-revisions:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SPARES_CONFIG) $(ECO3_CONFIG) > $(SIGNOFF_REVISION_INPUTS)
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_spares.log 2>&1 & spares=$$!; \
+	  signoff run $(ECO3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_eco3.log 2>&1 & eco3=$$!; \
+	  wait $$spares; spares_status=$$?; wait $$eco3; eco3_status=$$?; \
+	  tail -n 4 $(SIGNOFF_LOGS)/pdc_slice_spares.log $(SIGNOFF_LOGS)/pdc_slice_eco3.log; \
+	  [ $$spares_status -eq 0 ] && [ $$eco3_status -eq 0 ]
+	sha256sum -c $(SIGNOFF_REVISION_INPUTS)
 
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(ECO1_CONFIG)

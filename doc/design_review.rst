@@ -595,7 +595,11 @@ had only the release's requirements, the specification and the interface documen
        point to mend it would shift the write's cycle that the interface gives exactly.
      - medium
      - No change to the rule: the path is combinational into the next decision, and the metal-only
-       stage must close it at the targets; the interface's cycle stays exact.
+       stage must close it at the targets; the interface's cycle stays exact. A register point at
+       each arbiter was tried in the metal-only stage (8 more flops, the setting one cycle later):
+       its synthesis changed the arbiters' cones, whose kinds then spilled over several clusters,
+       and the placement estimate fell from -2.7 to -13.6 ns, so it was dropped. Repeaters from
+       free buffers close the path instead.
      - ECO 3's sign-off, slack
    * - S8
      - Figures that change with the setting were not restated: slots open to increments, the frame

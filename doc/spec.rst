@@ -1311,6 +1311,8 @@ alone, in this order:
    change added move.
 #. A net over the fanout limit gives groups of up to eight loads to the free
    buffer (or inverter pair) nearest to each group.
+#. With the wires estimated from the placement, a changed net with a load over
+   the slew limit gets repeaters at a third of the reach, twice over.
 
 Nothing is added, removed, moved or resized, and the filler, TopMetal1 and
 TopVia1 stay as they are. The nets whose pins changed lose their wires, and a
@@ -1321,7 +1323,9 @@ the router takes them as fixed, and routes the changed nets alone. A held wire
 that blocks a changed net (a marker of the router's with both, mostly beside a
 spare's pin that nothing used when the wire was laid) is released and routed
 again in the next round, with the held nets whose wires pass within 1.5 um of
-such a marker, for at most four rounds; the released nets are listed. The
+such a marker, for at most four rounds; the released nets are listed. A changed
+net that breaks the antenna rule takes the free spare diode nearest to the gate
+that it fails at, and the changed nets are routed once more. The
 routes of the changed and released nets are then put into the edited DEF
 (``scripts/def_splice.py``), whose other wiring is the start's.
 
