@@ -97,6 +97,18 @@ proc live_loads {net} {
   }
   return $count
 }
+# A freed cell is taken only while nothing reads its output, so that no input is left without a
+# driver: the freed logic is taken from its ends backwards.
+proc takeable {inst} {
+  if {[string match spare_* [$inst getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} { return 0 }
+    }
+  }
+  return 1
+}
 set dead {}
 set queue [lmap move [dict get $edits move_driver] { find_net [dict get $move net] }]
 while {[llength $queue]} {
@@ -277,7 +289,7 @@ while {[dict size $taken] < [dict size $cells]} {
     foreach spare [dict get $free $master] {
       lassign [location $spare] x y
       set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-      if {$distance < $best_distance} { set best [list $name $spare]; set best_distance $distance }
+      if {$distance < $best_distance && [takeable $spare]} { set best [list $name $spare]; set best_distance $distance }
     }
   }
   if {$best eq ""} { stage_fail "spares left for none of the remaining cells" }
@@ -444,7 +456,8 @@ set buffered 0
 proc free_buffers {} {
   set found {}
   dict for {master insts} $::free {
-    if {[regexp {^sg13g2_buf_(2|4|8|16)$} $master]} { lappend found {*}$insts }
+    if {![regexp {^sg13g2_buf_(2|4|8|16)$} $master]} continue
+    foreach inst $insts { if {[takeable $inst]} { lappend found $inst } }
   }
   return $found
 }
@@ -522,7 +535,7 @@ set first_reach [dbu 900]
 proc inverter_pair {origin target {limit 0} {bound 0}} {
   set best ""
   set best_cost 1e18
-  set inverters [dict get $::free sg13g2_inv_1]
+  set inverters [lmap inst [dict get $::free sg13g2_inv_1] { expr {[takeable $inst] ? $inst : [continue]} }]
   foreach first $inverters {
     set point [location $first]
     set left [distance $point $target]
