@@ -107,7 +107,8 @@ equivalence-chain-eco3: $(addsuffix /passed,$(ECO3_CHAIN_LINKS))
 	python3 tools/chain_summary.py $(ECO3_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary_eco3.txt; status=$$?; \
 	  cat $(ECO_CHAIN_DIR)/summary_eco3.txt; exit $$status
 
-# ECO 3's routed netlist with one weight-product gate changed must not prove against its synthesis
+# ECO 3's routed netlist with one weight-product gate changed must not prove against its synthesis: the
+# check ends not equivalent, or undecided at that register (the unused spare flops pair with no name)
 ECO3_BAD_DIR := $(ECO_CHAIN_DIR)/synth_routed_eco3_bad
 $(ECO3_BAD_DIR).sum: FORCE
 	$(call content_sum,$(ECO3_SYNTH) $(ECO3_ROUTED) $(WEIGHT_CASE)/generate.py tools/eqcheck_eco_routed.yaml $(SLOW_LIBS),$(EQCHECK) --version)
@@ -117,9 +118,10 @@ $(ECO3_BAD_DIR)/failed: $(ECO3_BAD_DIR).sum
 	python3 $(WEIGHT_CASE)/generate.py --liberty $(firstword $(SLOW_LIBS)) $(ECO3_ROUTED) $(ECO_CHAIN_DIR)/eco3_weight_product_gate.v
 	$(call chain_inputs,$(ECO3_BAD_DIR),$(ECO3_SYNTH),$(ECO_CHAIN_DIR)/eco3_weight_product_gate.v,tools/eqcheck_eco_routed.yaml,scan_out)
 	cd -P $(ECO3_BAD_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  grep -E "Found difference for PO|suspect|Verdict:" eqcheck.log; [ $$status -eq 1 ]
-	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO3_BAD_DIR)/eqcheck.log
-	grep -q "Found difference for PO: u_compositor.s4_weight_product_q" $(ECO3_BAD_DIR)/eqcheck.log
+	  grep -E "Found difference for PO|suspect|Verdict:" eqcheck.log; [ $$status -ne 0 ]
+	! grep -q "Verdict: EQUIVALENT" $(ECO3_BAD_DIR)/eqcheck.log
+	grep -qE "Verdict: .*u_compositor.s4_weight_product_q\[[0-9]+\].*data differs|Found difference for PO: u_compositor.s4_weight_product_q" \
+	  $(ECO3_BAD_DIR)/eqcheck.log
 	touch $@
 
 equivalence-chain-eco3-bad: $(ECO3_BAD_DIR)/failed
