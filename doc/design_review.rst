@@ -618,8 +618,16 @@ had only the release's requirements, the specification and the interface documen
      - Test gaps: each setting's exact figures, a split bank pair at a write, 4 to 3 to 4, the
        field's reset by a core reset and not a ring reset, and mutants of the match constants.
      - medium
-     - Added to ECO 3's bench where the ports show them (see the bench's report).
-     - ECO 3's bench, coverage and mutants
+     - ECO 3's bench, written from the specification by an engineer who did not write the RTL:
+       each setting's sweep (every second 8,194 cycles of ``SWEEP_CYCLES_c``, every eighth 32,758),
+       3 with no slot and no word swept, eight and sixteen writes in one epoch checked slot by slot
+       against the missing credits, the field's read-back, reset by a core reset and kept by a ring
+       reset. Not observable at the ports, so not checked: the exact cycle of a write against a
+       slot decision, and a bank pair split by a write (the bank-alternating stream never contests
+       the bank-1 half). The frame condition of each setting is not measured.
+     - ECO 3's bench, coverage and mutants (12 runs pass; coverage 99.76% of lines and 97.92% of
+       branches; mutants 30 of 30 and 20 of 20; 22 hand-made mutants of the new logic, run outside
+       the project, all caught)
    * - S11
      - A spare that stands in for a smaller gate of another kind would leave an input floating.
      - medium

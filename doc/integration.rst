@@ -6,7 +6,9 @@ the four column slices. It is flat, holds its own twelve SRAMs and power grid, a
 TopMetal2 to the chip. ``make views`` builds the views of both revisions, of the 100 MHz grade and of
 the compact and low-power derivatives: the base's into ``build/views/``, the ECO revision's into
 ``build/views_eco/``, the grade's into ``build/views_100mhz/``, the compact derivative's into
-``build/views_compact/`` and the low-power derivative's into ``build/views_lowpower/``. Each folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
+``build/views_compact/``, the low-power derivative's into ``build/views_lowpower/``, and the
+spare-cell and ECO 3 revisions' into ``build/views_spares/`` and ``build/views_eco3/``. Each
+folder's ``SHA256SUMS`` lists the sha256 of its views, and the views
 check of each fails unless its DEF, netlist and GDS are byte for byte the files that the
 revision's sign-off configuration names.
 
@@ -130,6 +132,24 @@ VSS). Its views are built by ``make views-lowpower`` into ``build/views_lowpower
 for integration from the compact is the power, the clock (section Clock), the scan chains (1,083 or
 1,084 flops on each core chain, against 1,083) and the timing views. Its netlist and routing are
 its own, and it has neither ECO.
+
+The spare-cell revision (``pdc_slice_spares``) is the ECO revision's layout with 475 spare cells
+and 150 tie cells added in free sites of its base layers, in 14 clusters along the lane channel,
+at both ends and at the ring node. Its function, ports, pins, abstract outline, macro places, grid
+and clock tree cells are the ECO revision's (the spare flops are 42 new sinks on existing leaves),
+and no existing instance moved. It is the revision to take for base masks that a later change can
+reach in metal alone. ``make views-spares`` builds its views into ``build/views_spares/``, with
+``pdc_slice_spare_cells.tsv``, which lists every spare and tie cell (instance, kind, place in um,
+orientation, cluster, state) for later metal changes.
+
+The ECO 3 revision (``pdc_slice_eco3``) is the spare-cell revision with ECO 3 made in metal alone:
+PRIORITY ``[9:8]`` (RESERVE) sets the sweep's reserved read slot to every fourth (reset, the ECO
+revision's behaviour), second or eighth, or none (interface document, section ECO 3 revision). Its
+base layers are the spare-cell revision's, so both share one set of base masks. Ring software that
+leaves PRIORITY ``[9:8]`` at 0 sees the ECO revision's behaviour; a revision with the field is told
+apart by writing 1 to RESERVE and reading it back. ``make views-eco3`` builds its views into
+``build/views_eco3/``, whose spare-cell list marks the spares that ECO 3 took. Its timing is not
+closed at sign-off (README, section Status), so its views are for evaluation, not for tape-out.
 
 Placement and pins
 ------------------

@@ -1228,7 +1228,7 @@ reserved goes to an increment and the sweep takes only reserved slots or
 merges. At ``LANES`` = 8 a bank has a read slot every 2 cycles, so reserved slots of bank 0 are
 2P cycles apart, the first within 2 cycles of the epoch's first pending cycle
 (the count is 1 after the first read slot of bank 1 and matches at every
-setting), and word 2j+1 is read one cycle after word 2j. Word 4,095 is read at
+setting but 3), and word 2j+1 is read one cycle after word 2j. Word 4,095 is read at
 most 2P x 2,047 + 3 cycles after the start and written 5 cycles later, so the
 epoch ends within 4,096 P + 5 cycles of its start, and ``SWEEP_CYCLES_c``,
 which counts from the first read issue, reads 4,094 P + 6 in that case:
