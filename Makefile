@@ -110,7 +110,8 @@ signoff-inputs-check:
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
 # ECO revision), of release 1.1's (the 100 MHz grade), of release 1.2's (the compact derivative) and of
 # release 1.3's (the low-power derivative)
-RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
+RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 \
+  runs/release_1.4.sha256
 check-release-files:
 	for listing in $(RELEASE_FILES); do $(PYTHON_EXE) scripts/signoff_inputs.py --check $$listing || exit 1; done
 

@@ -75,3 +75,19 @@ pdc_slice_lowpower,setup_slack_ns,1.35228
 pdc_slice_lowpower,synth_cells,40962
 pdc_slice_lowpower,timed_endpoints,44299
 pdc_slice_lowpower,wire_length_um,3.38182e+06
+pdc_slice_spares,bench_eco_sweep_cycles,16384
+pdc_slice_spares,bench_frame_cycles,32768
+pdc_slice_spares,bench_sweep_cycles,4100
+pdc_slice_spares,cell_area_um2,1.04157e+06
+pdc_slice_spares,core_area_um2,1.06083e+07
+pdc_slice_spares,die_area_um2,1.08982e+07
+pdc_slice_spares,excepted_endpoints,352
+pdc_slice_spares,exceptions,18
+pdc_slice_spares,hold_slack_ns,0.107017
+pdc_slice_spares,max_delays_ns,61.428
+pdc_slice_spares,period_ns,11.428
+pdc_slice_spares,power_mw,54.921
+pdc_slice_spares,setup_slack_ns,1.03974
+pdc_slice_spares,synth_cells,41206
+pdc_slice_spares,timed_endpoints,44315
+pdc_slice_spares,wire_length_um,3.70975e+06
