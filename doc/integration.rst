@@ -481,3 +481,37 @@ Low-power derivative (``build/views_lowpower``)::
   4ce0ff75d10b2ca0785e9595400d7da09783068e1ccdc444948f9d07da52d2a5  pdc_slice_slow.spef
   8ab327b49dc5b740964508146f850c9d4d4beae22041f4cfdd8c1f3dc49091a3  pdc_slice_typ.lib
   9068e732c291e4baa065bc26682267d14112395cd86ab7dc964a3196cc7e2d0c  pdc_slice_typ.spef
+
+Spare-cell revision (``build/views_spares``), release 1.4, from run r22's layout::
+
+  8f3c0f63e3d522e3a232dc04a1f1faff22d8d0f38b8392c79ea05f414e3f04eb  pdc_slice.def
+  14d67ca8738c8669a87d61ce834649dadbac978ab7e9138bb54704c17511dbf8  pdc_slice.gds
+  b0694467b89894a6b2e7a59b490bb09df52ba0944d4491599061d73ae21c0649  pdc_slice.lef
+  0de05ff0355a0f8c2b70e24d9bda1461da5d6238aa2408079df7e930c72343e2  pdc_slice.sdc
+  db47fcd0586e86e94fb707f402e951c6f4f30a7cf9c8ae8faa0b2023791dc28a  pdc_slice.v
+  d18e955eb5d74e7fd74772828ef4ddc1cbe973c58e5d3ca491cc48bb2865c90e  pdc_slice_fast.lib
+  a0ba75474c18669b2462f45cb3e657ceb7a5ff5c9dd6599977f8ba09f0e1de17  pdc_slice_fast.spef
+  6af8fdc62c3f069aa4c9b77566b036aa82e32a7d5e22506502627708a65b8643  pdc_slice_func_model.sdc
+  bfc8a91de300de2a2565ee1964fd577058e5eb19b56fdb63bfd1e7c9eba0c3ab  pdc_slice_shift.sdc
+  db088e65ff39653028ec70ae820ebca176b18bee4da32b401d607daa7def35a5  pdc_slice_slow.lib
+  5b830f96ef6125faa36517d14ebffa0d9bca5ebf63ec2564d6b772a6eccb192c  pdc_slice_slow.spef
+  706e726d4e87ccdb64154c62f504847e9d16ef0236a8b7f6fe76a0c0b6d7c826  pdc_slice_spare_cells.tsv
+  ee4fe1e9268d0f976cb54e505dbb1e0498f0e14bf7e0bbe29cdbf6a1b747cdb6  pdc_slice_typ.lib
+  e4915a16bd2e8db8ee748649d6045741d4606fa910a66adfd0a17babd83549c6  pdc_slice_typ.spef
+
+ECO 3 revision (``build/views_eco3``), from run r23's layout, which is not signed off::
+
+  732eea496f021ae2afb69e24a7b10bb4364df756598c19f5834907399cbab77f  pdc_slice.def
+  c06d4e7670df7b5c4f7d1c41aca556f00e8773a0c259f93bace395e49f06fcc4  pdc_slice.gds
+  2024419e62388c6e3024b72da5a1b80946913308c0b540a11b3de8870bbba9fd  pdc_slice.lef
+  3dbeba75969c02fbbc4059238af9057dd7adc49f70ea25f007d24ee27c59ac13  pdc_slice.sdc
+  61cc36cfaa8f7b880e44287b364d1794c74dd7e5100719e78e98e167b4f461fc  pdc_slice.v
+  09d85301ab1946145b7af81a8e324939ccd8a74b629653afac634b960e52e704  pdc_slice_fast.lib
+  053540b8867c44a55b240dd901f40e689693598ba506d4e53ab0da395b8e1d0b  pdc_slice_fast.spef
+  e95eedd313dffb9b12351f10513b5dd7db50099c43c9f14087e4bef67152b9dd  pdc_slice_func_model.sdc
+  f4d731ecb6bd9ba125011d37913a42168cf28b1cee531ef435fc1ca201c059c4  pdc_slice_shift.sdc
+  ce1fb8948b30b0e14c51e0f2a0742653704b6c9ac30653fec32ccb3108c142d5  pdc_slice_slow.lib
+  a0925bfc66f5d100be94e93250517978c0a9411c57be5ac9d60d3e648144ab8b  pdc_slice_slow.spef
+  0b0b595562b227e5a95332ecda7e764e40cd6c994eee06fb69700332e39eae30  pdc_slice_spare_cells.tsv
+  b5bca1a49a258993ac0121ef7f7c6811145c7460e8ed3abeca6e7bb9517a8562  pdc_slice_typ.lib
+  d357ea3beabfd8325008a644b0c6903aad597df3b4b8e6ce44384b8626274bbf  pdc_slice_typ.spef

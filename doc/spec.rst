@@ -1289,7 +1289,9 @@ alone, in this order:
 
 #. The kept nets' old drivers move to nets of their own. The cells that this
    leaves without loads stay where they are and join the free spares of their
-   kind, since they stand where the old logic stood.
+   kind, since they stand where the old logic stood. One is taken only while
+   nothing reads its output, so that no input of the freed logic is left
+   without a driver.
 #. Buffers that the synthesis put into the cones are left out, their loads on
    their inputs.
 #. Each cell gets a point: the median of the places where the logic that it

@@ -36,7 +36,14 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--start', required=True)
     parser.add_argument('--output', required=True)
+    parser.add_argument('--taken', help='spare-cell list whose taken cells are marked as the change')
     args = parser.parse_args()
+    taken = set()
+    if args.taken:
+        for line in open(args.taken):
+            fields = line.rstrip('\n').split('\t')
+            if not line.startswith('#') and fields[-1] == 'taken':
+                taken.add(fields[0])
 
     die, final = components(args.def_file)
     _, start = components(args.start)
@@ -52,7 +59,7 @@ def main():
         if master.startswith('RM_'):
             size = (784480, 626700) if '2048' in master else (416640, 118780)
             top.shapes(layers['macro']).insert(db.Box(x, y, x + size[0], y + size[1]))
-        elif name in start:
+        elif name in start and name.replace('\\', '') not in taken:
             top.shapes(layers['cell']).insert(db.Box(x, y, x + 2000, y + 3780))
         else:
             top.shapes(layers['new']).insert(db.Box(x - 12000, y - 12000, x + 14000, y + 16000))
@@ -74,7 +81,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.output, 1200, 820)
-    print('cells added by the ECO: %d' % added)
+    print('%s: %d' % ('spares taken by the change' if args.taken else 'cells added by the ECO', added))
 
 
 if __name__ == '__main__':
