@@ -60,6 +60,29 @@ pdc_slice_eco,setup_slack_ns,1.01315
 pdc_slice_eco,synth_cells,41206
 pdc_slice_eco,timed_endpoints,44315
 pdc_slice_eco,wire_length_um,3.70039e+06
+pdc_slice_eco3,bench_eco3_off_slots_taken,0
+pdc_slice_eco3,bench_eco3_off_words_swept,0
+pdc_slice_eco3,bench_eco3_sweep_cycles_every2,8196
+pdc_slice_eco3,bench_eco3_sweep_cycles_every2_to_every8,27976
+pdc_slice_eco3,bench_eco3_sweep_cycles_every4,16384
+pdc_slice_eco3,bench_eco3_sweep_cycles_every8,32760
+pdc_slice_eco3,bench_eco3_sweep_cycles_every8_to_every4,19424
+pdc_slice_eco3,bench_eco_sweep_cycles,16384
+pdc_slice_eco3,bench_frame_cycles,32768
+pdc_slice_eco3,bench_sweep_cycles,4100
+pdc_slice_eco3,cell_area_um2,1.04157e+06
+pdc_slice_eco3,core_area_um2,1.06083e+07
+pdc_slice_eco3,die_area_um2,1.08982e+07
+pdc_slice_eco3,excepted_endpoints,352
+pdc_slice_eco3,exceptions,18
+pdc_slice_eco3,hold_slack_ns,0.089098
+pdc_slice_eco3,max_delays_ns,61.428
+pdc_slice_eco3,period_ns,11.428
+pdc_slice_eco3,power_mw,55.0622
+pdc_slice_eco3,setup_slack_ns,-1.27135
+pdc_slice_eco3,synth_cells,44600
+pdc_slice_eco3,timed_endpoints,44345
+pdc_slice_eco3,wire_length_um,3.80239e+06
 pdc_slice_lowpower,bench_frame_cycles,32768
 pdc_slice_lowpower,bench_sweep_cycles,4100
 pdc_slice_lowpower,cell_area_um2,1.02086e+06
