@@ -1284,8 +1284,35 @@ Metal-only stage
 ECO 3's patch (``eco/eco3_reservation_period.patch``, on ECO 2's RTL and bench)
 is synthesized with the spare kinds alone, and the cone copy of the ECO stages
 gives the new cells against ECO 2's synthesis, reusing existing nets whose
-function is proven equal. ``flow/eco_metal.tcl`` then makes the change in metal
-alone, in this order:
+function is proven equal.
+
+The copy stops only at registers, ports and kept nets, so it rebuilds every
+grant of the four arbiters (kept nets whose function changed) on spares, whose
+drivers then stand far from the logic that reads them. ECO 3 changes the grants
+only through the window match, and ECO 2's netlist reads the window's bit 1 in
+exactly one gate of each arbiter's reserved term, besides its own next state
+and the scan chain. ``scripts/eco3_rectify.py`` therefore rectifies each
+arbiter at that one pin instead: the pin takes
+
+.. code-block:: text
+
+   match = w0 & M,  M = ~w1 (R 0), 1 (R 1), ~w1 & ~w2 (R 2), 0 (R 3)
+   kill  = ~M = (R1 & R0) | (~R0 & w1) | (R1 & ~R0 & w2)
+         = nand2(off_n, a22oi(r0_n, w1, every8, w2))
+   off_n = nand2(R1, R0)   r0_n = inv(R0)   every8 = nor2(inv(R1), R0)
+
+(R the setting, w the window) in place of w1. The gate computes ECO 2's
+reserved term ``epoch_pending & slot_open & w0 & ~w1`` for every value of that
+pin, so with kill on it, it computes ECO 3's ``epoch_pending & slot_open & w0
+& match``. Two cells per arbiter and four decode cells beside the setting
+replace the 61 cells and 12 moved drivers of the grants' copies; the new
+registers, their next-state cones and the setting's read-back are kept from
+the copy. The script fails unless each arbiter has exactly one such pin, read
+straight from the register; sign-off's equivalence check and the project's
+chain judge the result against ECO 3's synthesis. The rectification's six
+kinds of gate are mapped by the script, not by the synthesis.
+
+``flow/eco_metal.tcl`` then makes the change in metal alone, in this order:
 
 #. The kept nets' old drivers move to nets of their own. The cells that this
    leaves without loads stay where they are and join the free spares of their
@@ -1309,8 +1336,10 @@ alone, in this order:
 #. Long nets get repeaters: loads farther than 900 um from their driver, on
    the side of the farthest, move behind a free buffer on the way (within the
    reach, each step ending nearer to the far end than the last), or else two
-   free inverters of one cluster. On an existing net only the loads that the
-   change added move.
+   free inverters of one cluster; a gate of the smallest drive takes a first
+   step of at most 300 um (a gate of drive 1 on 150 fF gave 2 ns transitions at
+   sign-off in run r23). On an existing net only the loads that the change
+   added move.
 #. A net over the fanout limit gives groups of up to eight loads to the free
    buffer (or inverter pair) nearest to each group.
 #. With the wires estimated from the placement, a changed net with a load over

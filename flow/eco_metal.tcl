@@ -5,6 +5,10 @@ source flow/backend_load.tcl
 # routing of them follows in a session of its own (flow/eco_metal_route.tcl).
 set eco $::env(ECO)
 read_db $::env(ECO_START)
+# estimates with the kit's cut resistances and sign-off's capacitance scales (flow/kit_rc.tcl): the
+# platform's read the changed nets 0.9 to 1.1 ns better than sign-off in run r23; this session
+# writes only a DEF, so the database's cut resistances go nowhere
+set rc_script flow/kit_rc.tcl
 load_corners
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -528,7 +532,7 @@ proc relieve {net} {
 # nearer), which then drives them in turn. On an existing net only the loads that the change added
 # move.
 set reach [dbu 900]
-set first_reach [dbu 900]
+set first_reach [dbu 300]
 
 # two free inverters of one cluster on the way, within the reach, as a repeater where no buffer is;
 # with no origin, the pair nearest to the target
@@ -583,8 +587,8 @@ proc repeat {net} {
     # each step must end nearer to the far end than the last; the first may turn aside a little, to
     # reach the channel between the bank rows where the buffers are
     if {$bound eq ""} { set bound [expr {[distance $origin $target] + [dbu 600]}] }
-    # a gate of the smallest drive takes a short first step, a buffer or flop the full reach
-    set strong [regexp {^sg13g2_(buf_|sdfrbpq)} [[$driver getMaster] getName]]
+    # a gate or flop of the smallest drive takes a short first step, a buffer the full reach
+    set strong [regexp {^sg13g2_buf_([2-9]|1[0-9])} [[$driver getMaster] getName]]
     set step_limit [expr {$strong ? $::reach : $::first_reach}]
     set best ""
     foreach limit [list $step_limit [expr {$step_limit * 3 / 2}]] {
@@ -677,6 +681,87 @@ foreach pass {1 2} {
   dict for {name net} $slow { repeat $net }
   set reach $reach_kept
   set first_reach $first_kept
+}
+
+# Load: an existing net that the change made longer can come out over the load limit at sign-off
+# (run r23: window counts' outputs at 315 to 335 fF for 300). With 85% of the limit, a touched net
+# whose driver is over it has its far loads, existing ones too, moved behind a free buffer (or
+# inverter pair) within two thirds of the reach on the way to them, which then gets repeaters as above. The
+# tightened limit serves this session alone, which writes only a DEF.
+proc unload {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend loads $iterm }
+  }
+  if {$driver eq ""} return
+  set origin [location $driver]
+  set far [lmap iterm $loads { expr {[distance [location [$iterm getInst]] $origin] > $::reach / 3 ? $iterm : [continue]} }]
+  if {![llength $far]} {
+    puts $::summary "$::eco: [$net getName] over the load margin with no load beyond a third of the reach"
+    return
+  }
+  set farthest [lindex [lsort -integer -decreasing -index 0 [lmap iterm $far {
+    list [distance [location [$iterm getInst]] $origin] $iterm }]] 0 1]
+  set target [location [$farthest getInst]]
+  set far [lmap iterm $far {
+    set point [location [$iterm getInst]]
+    expr {[distance $point $target] < [distance $point $origin] ? $iterm : [continue]}
+  }]
+  set span [distance $origin $target]
+  set best ""
+  set best_cost 1e18
+  foreach spare [free_buffers] {
+    set point [location $spare]
+    set step [distance $origin $point]
+    if {$step > $::reach * 2 / 3 || [distance $point $target] >= $span} continue
+    set cost [expr {$step + [distance $point $target]}]
+    if {$cost < $best_cost} { set best $spare; set best_cost $cost }
+  }
+  if {$best eq ""} {
+    set pair [inverter_pair $origin $target [expr {$::reach * 2 / 3}] [expr {$span + [dbu 100]}]]
+    if {$pair eq ""} {
+      puts $::summary "$::eco: no free buffer or inverter pair to unload [$net getName]"
+      return
+    }
+    lassign $pair first best
+    set middle [odb::dbNet_create $::block ${::eco}_pair[incr ::repeaters]]
+    set branch [odb::dbNet_create $::block ${::eco}_repeat$::repeaters]
+    foreach inverter $pair { take $inverter }
+    connect_pin $first A $net
+    connect_pin $first Y $middle
+    connect_pin $best A $middle
+    connect_pin $best Y $branch
+  } else {
+    take $best
+    set branch [odb::dbNet_create $::block ${::eco}_repeat[incr ::repeaters]]
+    connect_pin $best A $net
+    connect_pin $best X $branch
+  }
+  foreach iterm $far { connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $branch }
+  puts $::summary [format "%s: %d far loads of %s behind %s, %.0f um from the driver, to unload it" $::eco \
+    [llength $far] [$net getName] [$best getName] [expr {[distance $origin [location $best]] / 1000.0}]]
+  repeat $branch
+}
+set_max_capacitance [expr {0.85 * 0.3}] [current_design]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  report_check_types -max_capacitance -violators > $stage_reports/${eco}_load_$pass.rpt
+  set heavy {}
+  set handle [open $stage_reports/${eco}_load_$pass.rpt]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [dict exists $touched [$net getName]]} { dict set heavy [$net getName] $net }
+  }
+  close $handle
+  puts $summary "$eco: load pass $pass, [dict size $heavy] touched nets over 85% of the load limit"
+  if {![dict size $heavy]} break
+  dict for {name net} $heavy { unload $net }
 }
 
 # nets over the fanout limit that no buffer could relieve
