@@ -93,13 +93,20 @@ $(ECO_DIR)/spares/route.odb: $(ECO_DIR)/eco2/final.odb flow/spares.tcl flow/spar
 # put into the edited layout
 .PHONY: eco3
 eco3: $(ECO_DIR)/eco3/final.gds
-$(ECO_DIR)/eco3/edits.tcl: $(ECO_DIR)/rev2/synth.v $(ECO_DIR)/rev3_spare/synth.v $(ECO_DIR)/spares/final.v scripts/eco_cones.py
+$(ECO_DIR)/eco3/cones.json: $(ECO_DIR)/rev2/synth.v $(ECO_DIR)/rev3_spare/synth.v $(ECO_DIR)/spares/final.v scripts/eco_cones.py
 	@mkdir -p $(@D)
 	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --old $(ECO_DIR)/rev2/synth.v \
 	  --new $(ECO_DIR)/rev3_spare/synth.v --start $(ECO_DIR)/spares/final.v $(addprefix --kept ,$(ECO_KEPT)) \
 	  --prefix eco3 --scan-master sg13g2_sdfrbpq_1 --flop-master sg13g2_dfrbpq_1 \
-	  --expect-registers 6 --output $@.next > $(@D)/edits.log 2>&1 || { tail -20 $(@D)/edits.log; exit 1; }
-	@tail -1 $(@D)/edits.log
+	  --expect-registers 6 --output $(@D)/cones.tcl --json $@.next > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
+	@tail -1 $(@D)/cones.log
+	mv -f $@.next $@
+
+# the grants rectified at each arbiter's reserved term rather than copied whole
+$(ECO_DIR)/eco3/edits.tcl: $(ECO_DIR)/eco3/cones.json $(ECO_DIR)/spares/final.v scripts/eco3_rectify.py scripts/eco_cones.py
+	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco3_rectify.py $(addprefix --liberty ,$(ECO_LIBS)) --start $(ECO_DIR)/spares/final.v \
+	  --edits $< --output $@.next > $(@D)/edits.log 2>&1 || { tail -20 $(@D)/edits.log; exit 1; }
+	@cat $(@D)/edits.log
 	mv -f $@.next $@
 
 $(ECO_DIR)/eco3/edited.def: $(ECO_DIR)/eco3/edits.tcl $(ECO_DIR)/spares/final.odb flow/eco_metal.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
