@@ -55,7 +55,7 @@ ci: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco
 # ECO 3's bench, coverage and mutants on its patched RTL, and its RTL against ECO 2's at the reset value
 ci-eco3: eco-sources
 	signoff run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-eco3-bench
-	$(MAKE) equivalence-eco3-reset equivalence-eco3-reset-bad
+	$(MAKE) equivalence-eco3-reset equivalence-eco3-reset-bad check-eco3-write-cycle check-eco3-write-cycle-bad
 
 # Whole sign-off from a clean checkout: all seven implementations to GDS (the base, both ECOs, the
 # grade, the compact and the low-power derivatives, the spare-cell revision and ECO 3 in metal), then
@@ -68,7 +68,8 @@ ci-eco3: eco-sources
 signoff: gds eco1 eco2 grade compact lowpower spares eco3 signoff-run signoff-derivatives signoff-lowpower \
   signoff-revisions signoff-spef signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower \
   own-checks own-checks-eco views own-checks-grade own-checks-compact own-checks-lowpower own-checks-spares \
-  own-checks-eco3 spare-plan equivalence-eco3-reset equivalence-eco3-reset-bad equivalence-chain-all \
+  own-checks-eco3 spare-plan equivalence-eco3-reset equivalence-eco3-reset-bad check-eco3-write-cycle \
+  check-eco3-write-cycle-bad equivalence-chain-all \
   equivalence-chain-bad equivalence-chain-eco3-bad signoff-inputs-check check-release-files
 
 # the spare-cell and ECO 3 revisions side by side
@@ -397,6 +398,27 @@ equivalence-eco3-reset-bad: eco-sources
 	! yosys -q -l $(RESET_EQUIV_DIR)/reset_bad.log $(RESET_EQUIV_DIR)/reset_bad.ys > /dev/null
 	@grep "Of those cells" $(RESET_EQUIV_DIR)/reset_bad.log | tail -1
 	@echo "kept case: RESERVE held at 1 does not prove, as it must not"
+
+# ECO 3's write cycle and read-back: its configuration registers and a slot arbiter against the
+# specification's model, proven by the model checker; the kept case takes a write in its own cycle,
+# and must fail with a counterexample
+WRITE_CYCLE_DIR := $(ECO_DIR)/write_cycle
+define write_cycle_job
+	@mkdir -p $(WRITE_CYCLE_DIR)
+	sed -e "s#@ROOT@#$(CURDIR)#" -e "s#@RTL@#$(ECO_DIR)/rev3/rtl#" -e "s#@DEFINE@#$(1)#" \
+	  scripts/eco3_write_cycle.sby > $(WRITE_CYCLE_DIR)/$(2).sby
+endef
+.PHONY: check-eco3-write-cycle check-eco3-write-cycle-bad
+check-eco3-write-cycle: eco-sources
+	$(call write_cycle_job,,proof)
+	cd $(WRITE_CYCLE_DIR) && timeout 600 sby -f proof.sby > proof.log 2>&1 || { tail -20 $(WRITE_CYCLE_DIR)/proof.log; exit 1; }
+	@grep "DONE (PASS" $(WRITE_CYCLE_DIR)/proof.log
+check-eco3-write-cycle-bad: eco-sources
+	$(call write_cycle_job,-DEARLY,early)
+	cd $(WRITE_CYCLE_DIR) && ! timeout 600 sby -f early.sby > early.log 2>&1
+	@grep "Assert failed" $(WRITE_CYCLE_DIR)/early.log | head -1
+	@grep -q "DONE (FAIL" $(WRITE_CYCLE_DIR)/early.log
+	@echo "kept case: a model that takes the write in its own cycle fails, as it must"
 
 eco-sources:
 	$(call eco_copy,rev1,$(ECO1_PATCHES))

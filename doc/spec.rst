@@ -1221,7 +1221,11 @@ access, like every setting. A slot decision in that cycle uses the old value,
 and the next one the new. The write neither clears nor restarts the window
 count: a pending epoch goes on under the new period from the count's current
 value, and its next reserved slot comes at the count's next match. The core
-reset sets the field to 0; a ring reset alone leaves it.
+reset sets the field to 0; a ring reset alone leaves it. ``make
+check-eco3-write-cycle`` proves this timing, the read-back and the table below's
+matches on ECO 3's configuration registers and a slot arbiter against a model
+written from this section (``scripts/eco3_write_cycle.sv``), for every input
+sequence; its kept case, a model that takes the write in its own cycle, fails.
 
 Sweep bound under continuous increments. With period P, every slot that is not
 reserved goes to an increment and the sweep takes only reserved slots or
