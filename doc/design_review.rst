@@ -598,8 +598,9 @@ had only the release's requirements, the specification and the interface documen
        stage must close it at the targets; the interface's cycle stays exact. A register point at
        each arbiter was tried in the metal-only stage (8 more flops, the setting one cycle later):
        its synthesis changed the arbiters' cones, whose kinds then spilled over several clusters,
-       and the placement estimate fell from -2.7 to -13.6 ns, so it was dropped. Repeaters from
-       free buffers close the path instead.
+       and the placement estimate fell from -2.7 to -13.6 ns, so it was dropped. The setting now
+       reaches each arbiter through four decode nets with repeaters and two cells at the arbiter's
+       reserved term (S17), which close the path.
      - ECO 3's sign-off, slack
    * - S8
      - Figures that change with the setting were not restated: slots open to increments, the frame
@@ -622,12 +623,15 @@ had only the release's requirements, the specification and the interface documen
        each setting's sweep (every second 8,194 cycles of ``SWEEP_CYCLES_c``, every eighth 32,758),
        3 with no slot and no word swept, eight and sixteen writes in one epoch checked slot by slot
        against the missing credits, the field's read-back, reset by a core reset and kept by a ring
-       reset. Not observable at the ports, so not checked: the exact cycle of a write against a
-       slot decision, and a bank pair split by a write (the bank-alternating stream never contests
-       the bank-1 half). The frame condition of each setting is not measured.
+       reset. The exact cycle of a write against a slot decision is not observable at the ports:
+       it is proven instead on ECO 3's configuration registers and a slot arbiter against a model
+       written from the specification's table (``make check-eco3-write-cycle``; its kept case, a
+       model that takes the write in its own cycle, fails). Not checked: a bank pair split by a
+       write (the bank-alternating stream never contests the bank-1 half). The frame condition of
+       each setting is not measured.
      - ECO 3's bench, coverage and mutants (12 runs pass; coverage 99.76% of lines and 97.92% of
        branches; mutants 30 of 30 and 20 of 20; 22 hand-made mutants of the new logic, run outside
-       the project, all caught)
+       the project, all caught); the write-cycle proof
    * - S11
      - A spare that stands in for a smaller gate of another kind would leave an input floating.
      - medium
@@ -660,3 +664,19 @@ had only the release's requirements, the specification and the interface documen
      - low
      - The interface document's section ECO 3 revision states all three.
      - interface document
+   * - S17
+     - (found after the metal-only stage's sign-off failed, not by the review) The cone copy stops
+       only at registers, ports and kept nets, so ECO 3 rebuilt all twelve grants of the four
+       arbiters (61 cells and 12 moved drivers) on spares whose drivers stood far from the logic
+       that reads them: setup -1.271 ns at 117 endpoints and five slew and load misses at sign-off
+       (run r23), all on the grant paths. Run r23 put this down to the plan's supply of repeaters;
+       that was wrong: the method was the limit, not the plan.
+     - high
+     - Each arbiter is rectified at the one gate of its reserved term that reads the window's bit
+       1: that pin takes the match's complement (an a22oi and a nand2 per arbiter, four decode
+       cells beside the setting), and the grants keep their drivers (``scripts/eco3_rectify.py``,
+       specification section Metal-only stage). The stage also gives gates and flops of drive 1 a
+       first step of 300 um, moves far loads of a net over 85% of the load limit behind a free
+       buffer, and estimates and reports with sign-off's parasitics.
+     - ECO 3's sign-off (run r24), slack, electrical and equivalence; the chain from ECO 3's
+       synthesis to its routed netlist
