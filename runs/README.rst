@@ -241,7 +241,47 @@ derates and the specification's uncertainty.
      -
      - DRC clean (release runs)
      -
+   * - r22
+     - df37d58
+     - spare-cell revision: 475 spares and 150 tie cells in ECO 2's routed layout, nothing moved;
+       --record sign-off SIGNOFF PASS (30 passed, the kit's extra DRC rules included)
+     - +1.040 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     -
+     - 0 (router), DRC clean
+     -
+   * - r23
+     - bd73d28
+     - ECO 3 in metal alone, the grants copied whole onto spares; --record sign-off SIGNOFF FAIL
+       (slack, and 2 slew and 3 load misses; the other 28 checks pass)
+     - -1.271 (sign-off)
+     - -69.07
+     - +0.089 (sign-off)
+     -
+     - 0 (router), DRC clean
+     -
+   * - r24
+     - 9a2c396
+     - ECO 3 rectified at each arbiter's reserved term; --record sign-off SIGNOFF PASS (30 passed, the kit's extra DRC rules included)
+     - +0.540 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     -
+     - 0 (router), DRC clean
+     -
+   * - r25
+     - 9a2c396
+     - spare-cell revision: --release sign-off SIGNOFF PASS (31 passed, record compared; the
+       kit's extra DRC rules left out above 10,000 cells, as for every release run)
+     - +1.040 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     -
+     - DRC clean (release run)
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
-the 100 MHz grade (r14), of the compact derivative (r16) and of the low-power derivative (r19),
+the 100 MHz grade (r14), of the compact derivative (r16), of the low-power derivative (r19), of the
+spare-cell revision (r22) and of the ECO 3 revision (r24),
 which the sign-off command compares with each later run and which its release runs require.

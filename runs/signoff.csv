@@ -75,14 +75,14 @@ pdc_slice_eco3,core_area_um2,1.06083e+07
 pdc_slice_eco3,die_area_um2,1.08982e+07
 pdc_slice_eco3,excepted_endpoints,352
 pdc_slice_eco3,exceptions,18
-pdc_slice_eco3,hold_slack_ns,0.089098
+pdc_slice_eco3,hold_slack_ns,0.098141
 pdc_slice_eco3,max_delays_ns,61.428
 pdc_slice_eco3,period_ns,11.428
-pdc_slice_eco3,power_mw,55.0622
-pdc_slice_eco3,setup_slack_ns,-1.27135
+pdc_slice_eco3,power_mw,54.9808
+pdc_slice_eco3,setup_slack_ns,0.53978
 pdc_slice_eco3,synth_cells,44600
 pdc_slice_eco3,timed_endpoints,44345
-pdc_slice_eco3,wire_length_um,3.80239e+06
+pdc_slice_eco3,wire_length_um,3.75429e+06
 pdc_slice_lowpower,bench_frame_cycles,32768
 pdc_slice_lowpower,bench_sweep_cycles,4100
 pdc_slice_lowpower,cell_area_um2,1.02086e+06
