@@ -148,8 +148,8 @@ revision's behaviour), second or eighth, or none (interface document, section EC
 base layers are the spare-cell revision's, so both share one set of base masks. Ring software that
 leaves PRIORITY ``[9:8]`` at 0 sees the ECO revision's behaviour; a revision with the field is told
 apart by writing 1 to RESERVE and reading it back. ``make views-eco3`` builds its views into
-``build/views_eco3/``, whose spare-cell list marks the spares that ECO 3 took. Its timing is not
-closed at sign-off (README, section Status), so its views are for evaluation, not for tape-out.
+``build/views_eco3/``, whose spare-cell list marks the 131 spares that ECO 3 took; 344 stay free
+for later changes. It is signed off (run r24).
 
 Placement and pins
 ------------------
@@ -499,19 +499,19 @@ Spare-cell revision (``build/views_spares``), release 1.4, from run r22's layout
   ee4fe1e9268d0f976cb54e505dbb1e0498f0e14bf7e0bbe29cdbf6a1b747cdb6  pdc_slice_typ.lib
   e4915a16bd2e8db8ee748649d6045741d4606fa910a66adfd0a17babd83549c6  pdc_slice_typ.spef
 
-ECO 3 revision (``build/views_eco3``), from run r23's layout, which is not signed off::
+ECO 3 revision (``build/views_eco3``), release 1.4, from run r24's layout::
 
-  732eea496f021ae2afb69e24a7b10bb4364df756598c19f5834907399cbab77f  pdc_slice.def
-  c06d4e7670df7b5c4f7d1c41aca556f00e8773a0c259f93bace395e49f06fcc4  pdc_slice.gds
+  df06ec12104757c91f4c820b701a08c35a1ac9528148649866ff6d0a5db29c73  pdc_slice.def
+  7e73f17513b82f1c0c5683bb11c351229578f75319f7c7153150f6bcc9004778  pdc_slice.gds
   2024419e62388c6e3024b72da5a1b80946913308c0b540a11b3de8870bbba9fd  pdc_slice.lef
-  3dbeba75969c02fbbc4059238af9057dd7adc49f70ea25f007d24ee27c59ac13  pdc_slice.sdc
-  61cc36cfaa8f7b880e44287b364d1794c74dd7e5100719e78e98e167b4f461fc  pdc_slice.v
-  09d85301ab1946145b7af81a8e324939ccd8a74b629653afac634b960e52e704  pdc_slice_fast.lib
-  053540b8867c44a55b240dd901f40e689693598ba506d4e53ab0da395b8e1d0b  pdc_slice_fast.spef
-  e95eedd313dffb9b12351f10513b5dd7db50099c43c9f14087e4bef67152b9dd  pdc_slice_func_model.sdc
-  f4d731ecb6bd9ba125011d37913a42168cf28b1cee531ef435fc1ca201c059c4  pdc_slice_shift.sdc
-  ce1fb8948b30b0e14c51e0f2a0742653704b6c9ac30653fec32ccb3108c142d5  pdc_slice_slow.lib
-  a0925bfc66f5d100be94e93250517978c0a9411c57be5ac9d60d3e648144ab8b  pdc_slice_slow.spef
-  0b0b595562b227e5a95332ecda7e764e40cd6c994eee06fb69700332e39eae30  pdc_slice_spare_cells.tsv
-  b5bca1a49a258993ac0121ef7f7c6811145c7460e8ed3abeca6e7bb9517a8562  pdc_slice_typ.lib
-  d357ea3beabfd8325008a644b0c6903aad597df3b4b8e6ce44384b8626274bbf  pdc_slice_typ.spef
+  f7b8ccba326451377622b770647fa806a0428fed893ebbf9f915cac7f36b76f6  pdc_slice.sdc
+  42196d4f750dd0572decbfa162f22ab48d9ed10306fd90afa1cc66e8be77ffa7  pdc_slice.v
+  691909736ead926d30d83f655ab5bf8d34ac279fc0270abdad4dc3704318ee5f  pdc_slice_fast.lib
+  25558ac491fc324e76d71892ac75db6f9a6068e5589b58538810536814037deb  pdc_slice_fast.spef
+  77ec7ab8707c8f37e6c569c280b6d4dff1e548ecbbbf99f83dc2d39c92702291  pdc_slice_func_model.sdc
+  9fca404ca701bffcd9902d699157f850169cce3da51c7570f9b1166a107c79f4  pdc_slice_shift.sdc
+  b6a0d0e7cbf1fd2e9ad27065f87020b2d7db9165481d2f9856f9c1b38823b4e8  pdc_slice_slow.lib
+  b3d87095a20e013e244677dcbb2ed16d04427c64f061ac06e16c9f6a5b460c6c  pdc_slice_slow.spef
+  76233b5608012b9bf19eab078b5fcc63d9aff57df7c54443ef73eb823d24e83c  pdc_slice_spare_cells.tsv
+  e6062f5a6cbb049a114fb9a3c912ea4a8b879afeb111dfb6b7c8b51daf3ffed8  pdc_slice_typ.lib
+  0e8878171185d9821ad4f55498743152de89f3f5a770290274f5e8ec1f71e3eb  pdc_slice_typ.spef
