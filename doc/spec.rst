@@ -1348,6 +1348,17 @@ kinds of gate are mapped by the script, not by the synthesis.
    buffer (or inverter pair) nearest to each group.
 #. With the wires estimated from the placement, a changed net with a load over
    the slew limit gets repeaters at a third of the reach, twice over.
+#. A changed net whose driver carries more than 85% of the 300 fF load limit
+   (an existing net that a new load made longer: run r23 found window counts'
+   outputs at 315 to 335 fF at sign-off) has its loads beyond a third of the
+   reach, existing ones too, moved behind a free buffer (or inverter pair)
+   within two thirds of the reach on the way to them, twice over.
+
+The stage's estimates use the kit's cut resistances and sign-off's capacitance
+scales, and its checks on the routed layout extract as sign-off does (kit rules,
+one extraction scaled per corner): with the platform's extraction the stage
+read the changed nets 0.9 to 1.1 ns better than sign-off (runs r23 and r24's
+first layout), and with sign-off's within 7 ps (run r24).
 
 Nothing is added, removed, moved or resized, and the filler, TopMetal1 and
 TopVia1 stay as they are. The nets whose pins changed lose their wires, and a
