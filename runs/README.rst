@@ -280,6 +280,17 @@ derates and the specification's uncertainty.
      -
      - DRC clean (release run)
      -
+   * - r26
+     - 051b425
+     - release 1.4: ``make signoff --release`` of all seven from a clean clone in 186 minutes,
+       exit 0: seven SIGNOFF PASS, own checks, views, the equivalence chain and its failing cases,
+       released layouts unchanged
+     - +1.378 / +1.013 / +0.268 / +1.307 / +1.352 / +1.040 / +0.540
+     - 0
+     - +0.107 / +0.107 / +0.126 / +0.138 / +0.141 / +0.107 / +0.098
+     -
+     - DRC clean (release runs)
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14), of the compact derivative (r16), of the low-power derivative (r19), of the
