@@ -1,5 +1,5 @@
 r26: make signoff of all seven with the release bars, from a clean checkout
-==========================================================================
+===========================================================================
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` ran in a clean clone of 051b425 beside the
 lock, with an empty environment but for ``PATH`` and an empty ``HOME`` (``env -i``), from 19:02 to
