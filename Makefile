@@ -59,18 +59,53 @@ ci-eco3: eco-sources
 
 # Whole sign-off from a clean checkout: all seven implementations to GDS (the base, both ECOs, the
 # grade, the compact and the low-power derivatives, the spare-cell revision and ECO 3 in metal), then
-# the command in pairs side by side, since two runs at once fill the memory: the base with the ECO
-# revision (and ECO 1's frozen figures against the base), then the grade with the compact derivative,
-# then the low-power derivative alone, then the spare-cell revision with ECO 3. The
+# the command on each, started one after another as the memory allows (signoff-all, below). The
 # project's own checks, the hand-off views and the equivalence chain of every delivered netlist
 # follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
-# released layouts are byte for byte those of releases 1.0.1, 1.1, 1.2 and 1.3.
-signoff: gds eco1 eco2 grade compact lowpower spares eco3 signoff-run signoff-derivatives signoff-lowpower \
-  signoff-revisions signoff-spef signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower \
+# released layouts are byte for byte those of releases 1.0.1, 1.1, 1.2, 1.3 and 1.4.
+signoff: gds eco1 eco2 grade compact lowpower spares eco3 check-signoff-queue-bad signoff-all signoff-spef \
+  signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower \
   own-checks own-checks-eco views own-checks-grade own-checks-compact own-checks-lowpower own-checks-spares \
   own-checks-eco3 spare-plan equivalence-eco3-reset equivalence-eco3-reset-bad check-eco3-write-cycle \
   check-eco3-write-cycle-bad equivalence-chain-all \
   equivalence-chain-bad equivalence-chain-eco3-bad signoff-inputs-check check-release-files
+
+# All seven sign-off runs and ECO 1's frozen figures against the base, each started when the machine has
+# room for it (scripts/signoff_queue.py): at least SIGNOFF_GAP_MIN minutes after the one before and with
+# SIGNOFF_FREE_GB of memory available. A run holds most of its memory in its first half hour and then
+# runs on for an hour and a half in the kit's long single-threaded DRC jobs, so with the default bars
+# (the extra DRC rules included) the runs overlap there rather than waiting in pairs. The largest
+# layouts go first, the compact derivative last. signoff-run, signoff-derivatives, signoff-lowpower and
+# signoff-revisions still run the same configurations in their groups.
+SIGNOFF_GAP_MIN ?= 12
+SIGNOFF_FREE_GB ?= 30
+SIGNOFF_QUEUE = $(PYTHON_EXE) scripts/signoff_queue.py --logs $(SIGNOFF_LOGS) --gap-min $(SIGNOFF_GAP_MIN) \
+  --free-gb $(SIGNOFF_FREE_GB)
+signoff_job = "$(basename $(notdir $(1)))=signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"
+.PHONY: signoff-all check-signoff-queue-bad
+signoff-all:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) > $(SIGNOFF_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) > $(SIGNOFF_GRADE_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) > $(SIGNOFF_COMPACT_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) > $(SIGNOFF_LOWPOWER_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SPARES_CONFIG) $(ECO3_CONFIG) > $(SIGNOFF_REVISION_INPUTS)
+	$(SIGNOFF_QUEUE) $(foreach config,$(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG) $(LOWPOWER_CONFIG) $(SPARES_CONFIG) \
+	  $(ECO3_CONFIG) $(COMPACT_CONFIG),$(call signoff_job,$(config))) \
+	  "pdc_slice_eco1=signoff run $(ECO1_CONFIG) --only frozen --out build/signoff/pdc_slice_eco1"
+	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS) $(SIGNOFF_LOWPOWER_INPUTS) \
+	  $(SIGNOFF_REVISION_INPUTS)
+
+# kept case of the queue: a job that fails makes the whole queue fail, and one that can't start too
+check-signoff-queue-bad:
+	! $(PYTHON_EXE) scripts/signoff_queue.py --logs build/signoff/queue_case --gap-min 0 --free-gb 0 --poll-s 0.2 \
+	  "ends=true" "fails=false" "ends_too=true"
+	grep -q "2 of 3 jobs ended with exit 0" build/signoff/queue_case/queue.log
+	! $(PYTHON_EXE) scripts/signoff_queue.py --logs build/signoff/queue_case --gap-min 0 --free-gb 0 --poll-s 0.2 \
+	  "missing=/nonexistent/command"
+	$(PYTHON_EXE) scripts/signoff_queue.py --logs build/signoff/queue_case --gap-min 0 --free-gb 0 --poll-s 0.2 \
+	  "ends=true" "ends_too=true"
+	@echo "kept cases: a failing job and one that can't start fail the queue, as they must"
 
 # the spare-cell and ECO 3 revisions side by side
 SIGNOFF_REVISION_INPUTS := build/signoff/inputs_revisions.sha256
@@ -102,11 +137,13 @@ signoff-run:
 
 # the files that the sign-off runs read, unchanged at the end of make signoff
 signoff-inputs-check:
-	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS) $(SIGNOFF_LOWPOWER_INPUTS)
+	sha256sum -c $(SIGNOFF_INPUTS) $(SIGNOFF_GRADE_INPUTS) $(SIGNOFF_COMPACT_INPUTS) $(SIGNOFF_LOWPOWER_INPUTS) \
+	  $(SIGNOFF_REVISION_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) | cmp - $(SIGNOFF_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) | cmp - $(SIGNOFF_GRADE_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(COMPACT_CONFIG) | cmp - $(SIGNOFF_COMPACT_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) | cmp - $(SIGNOFF_LOWPOWER_INPUTS)
+	$(PYTHON_EXE) scripts/signoff_inputs.py $(SPARES_CONFIG) $(ECO3_CONFIG) | cmp - $(SIGNOFF_REVISION_INPUTS)
 
 # the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
 # ECO revision), of release 1.1's (the 100 MHz grade), of release 1.2's (the compact derivative) and of
