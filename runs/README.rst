@@ -291,6 +291,17 @@ derates and the specification's uncertainty.
      -
      - DRC clean (release runs)
      -
+   * - r27
+     - 88b745c
+     - ``make signoff`` with the default bars from a clean clone, the runs started as the memory
+       allows: base, ECO revision, grade and low-power derivative SIGNOFF PASS with the kit's
+       extra DRC rules; stopped after 4 h 20 min, before the other three (needs about 8.5 h here)
+     - +1.378 / +1.013 / +0.268 / +1.352
+     - 0
+     - +0.107 / +0.107 / +0.126 / +0.141
+     -
+     - DRC clean, extra rules included
+     -
 
 runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
 the 100 MHz grade (r14), of the compact derivative (r16), of the low-power derivative (r19), of the
