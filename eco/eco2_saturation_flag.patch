@@ -189,7 +189,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
    always @(negedge ring_clk) begin
      if (ring_tx_q.size() > 0) begin
        ring_driving = ring_tx_q.pop_front();
-@@ -1945,6 +1951,30 @@
+@@ -1979,6 +1985,30 @@
      read_all_palettes();
    endtask
  
@@ -220,7 +220,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
    task automatic test_reset_core();
      int cases;
      int refuse_delay;
-@@ -1962,6 +1992,7 @@
+@@ -1996,6 +2026,7 @@
        longint t_hi;
        bit [127:0] first;
        int e;
@@ -228,7 +228,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
  
        // random traffic from an arbitrary state
        count_cap = 15;
-@@ -1978,6 +2009,14 @@
+@@ -2012,6 +2043,14 @@
        wait_cycles($urandom_range(3000, 9000));
        stop_polling();
  
@@ -243,7 +243,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
        // minimum-length core reset at a random phase
        poison_enable = 1'b1;
        first = 0;
-@@ -1995,6 +2034,18 @@
+@@ -2029,6 +2068,18 @@
        e = 256 * (k % 4) + 200 + k;
        ring_access(1'b1, ADDR_PALETTE + 16'(e), 32'hdead_0000 + k, 1, 1'b0, status, rdata, t_first, t_lo, t_hi);
        if (status != ST_REFUSED) fail($sformatf("palette write during the bank clear not refused (status %0d)", status));
@@ -262,7 +262,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
        wait_active();
        poison_enable = 1'b0;
        wait_cycles(2);
-@@ -2042,6 +2093,7 @@
+@@ -2076,6 +2127,7 @@
      send_rate = 300;
      random_mode = 1'b1;
      send_enable = 1'b1;
@@ -270,7 +270,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
  
      // ring reset at each ring cycle of an access, then the retry starts in the first cycle
      for (int k = 0; k < offsets; k++) begin
-@@ -2091,7 +2143,10 @@
+@@ -2125,7 +2177,10 @@
            end
          end
        join
@@ -282,7 +282,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
        if (write) reg_read(addr, value);
      end
  
-@@ -2119,12 +2174,197 @@
+@@ -2153,12 +2208,197 @@
      wait_frames(frames_done + 1);
      $display("reset_ring: %0d interrupted accesses, first-cycle requests answered %0d, ignored %0d",
               ring_interrupts, first_cycle_replies, first_cycle_ignored);
@@ -480,7 +480,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
      bit [31:0] value;
      longint stall_cycles;
      power_up(16, 6);
-@@ -2162,6 +2402,20 @@
+@@ -2196,6 +2436,20 @@
      reg_write(ADDR_STATUS, 32'hffff_ffff);
      reg_read(ADDR_STATUS, value);
  
@@ -501,7 +501,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
      // saturation: words 40..43 of channel 0 pushed far past 255
      foreach (target[c, i]) target[c][i] = 0;
      for (int w = 40; w < 44; w++) begin
-@@ -2208,6 +2462,8 @@
+@@ -2242,6 +2496,8 @@
      reg_write(ADDR_STATUS, 32'h0000_0010);
      reg_read(ADDR_STATUS, value);
      if (value[7:4] != 4'd0) fail("dropped-expiry count not cleared by a write of 1");
@@ -510,7 +510,7 @@ diff -ruN eco1/tb/pdc_slice_tb.sv eco2/tb/pdc_slice_tb.sv
      reg_read(ADDR_SWEEP + 16'd1, value);
  
      // long tile_ready stalls through a frame
-@@ -2230,6 +2486,7 @@
+@@ -2264,6 +2520,7 @@
            fail($sformatf("word %0d pixel %0d reads %0d, expected saturation at 255", w, p, seen_count[0][w * 8 + p]));
        end
      end

@@ -726,7 +726,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
    task automatic test_palette_ring();
      longint stall_at;
      int writes;
-@@ -2016,6 +2539,7 @@
+@@ -2050,6 +2573,7 @@
        wait_cycles(INC_LATENCY + 8);
        reg_read(ADDR_STATUS, value);
        if (!value[16 + (k + 1) % 4]) fail($sformatf("saturation flag %0d not set before the core reset", (k + 1) % 4));
@@ -734,7 +734,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
  
        // minimum-length core reset at a random phase
        poison_enable = 1'b1;
-@@ -2054,6 +2578,7 @@
+@@ -2088,6 +2612,7 @@
        reg_read(ADDR_PALETTE + 16'(e), value);
        if (value == 32'hdead_0000 + k) fail("refused palette write was performed");
        reg_read(ADDR_PRIORITY, value);
@@ -742,7 +742,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
        reg_read(ADDR_FACTOR + 16'(k % 4), value);
        reg_read(ADDR_PERIOD + 16'(k % 4), value);
        reg_read(ADDR_STATUS, value);
-@@ -2111,7 +2636,7 @@
+@@ -2145,7 +2670,7 @@
          1: addr = ADDR_PALETTE + 16'(256 * (k % 4) + 100 + k);
          default: addr = ADDR_STATUS;
        endcase
@@ -751,7 +751,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
        resets_before = ring_reset_count;
        access_done = 1'b0;
        fork
-@@ -2179,6 +2704,7 @@
+@@ -2213,6 +2738,7 @@
      // cycle after the reset, and after both again until the core answers
      saturate_all();
      quiesce();
@@ -759,7 +759,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
      for (int both = 0; both < 2; both++) begin
        int status;
        bit [31:0] rdata;
-@@ -2199,6 +2725,9 @@
+@@ -2233,6 +2759,9 @@
          if (rdata[19:16] != (both ? 4'd0 : 4'hf))
            fail($sformatf("saturation flags %04b after %s", rdata[19:16], both ? "both resets" : "a ring reset alone"));
        end
@@ -769,7 +769,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
      end
      wait_active();
      if (ring_interrupts == 0) fail("no access was interrupted by a ring reset");
-@@ -2376,6 +2905,7 @@
+@@ -2410,6 +2939,7 @@
  
      // register map from reset
      reg_read(ADDR_PRIORITY, value);
@@ -777,7 +777,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
      reg_read(ADDR_STATUS, value);
      for (int c = 0; c < CHANNELS; c++) begin
        reg_read(ADDR_FACTOR + 16'(c), value);
-@@ -2395,6 +2925,15 @@
+@@ -2429,6 +2959,15 @@
      reg_write(ADDR_FACTOR + 16'd2, 32'h0000_00f0);
      reg_write(ADDR_PRIORITY, 32'hffff_ff1b);
      reg_read(ADDR_PRIORITY, value);
@@ -793,7 +793,7 @@ diff -ruN eco2/tb/pdc_slice_tb.sv eco3/tb/pdc_slice_tb.sv
      reg_write(ADDR_PRIORITY, 32'h0000_00e4);
      reg_write(ADDR_PERIOD + 16'd3, 32'hffff_ffff);
      reg_read(ADDR_PERIOD + 16'd3, value);
-@@ -2544,7 +3083,7 @@
+@@ -2578,7 +3117,7 @@
        bit [6:0][7:0] f;
        f[0] = 8'h01;
        {f[1], f[2]} = ADDR_PRIORITY;

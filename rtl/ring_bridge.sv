@@ -58,7 +58,6 @@ module ring_bridge (
       state_q <= WAIT_LOW;
       req_seen_q <= 1'b0;
       core_ready_q <= 1'b0;
-      ack_q <= 1'b0;
     end else begin
       req_seen_q <= req_sync;
       core_ready_q <= store_ready;
@@ -74,7 +73,6 @@ module ring_bridge (
         START: begin
           if (access_done) begin
             state_q <= ACK;
-            ack_q <= 1'b1;
           end else begin
             state_q <= BUSY;
           end
@@ -82,20 +80,32 @@ module ring_bridge (
         BUSY: begin
           if (access_done) begin
             state_q <= ACK;
-            ack_q <= 1'b1;
           end
         end
         ACK: begin
-          if (!req_seen_q) begin
+          if (!req_seen_q)
             state_q <= IDLE;
-            ack_q <= 1'b0;
-          end
         end
         default: begin
           state_q <= WAIT_LOW;
         end
       endcase
     end
+  end
+
+  // The acknowledge is cleared at once by the core reset, so that no access that the reset meets
+  // is acknowledged: the configuration registers and the palette read register clear at once, and
+  // the state machine above only at sram_rst_n, two edges later. It feeds the ring side's
+  // synchronizer alone, so its asynchronous clear reaches no palette pin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ack_q <= 1'b0;
+    else if (!sram_rst_n)
+      ack_q <= 1'b0;
+    else if (finish)
+      ack_q <= 1'b1;
+    else if (state_q == ACK && !req_seen_q)
+      ack_q <= 1'b0;
   end
 
   // command from the ring domain, stable while the request is high

@@ -1572,6 +1572,40 @@ module pdc_slice_tb;
       $display("reset_palette: offset %0d entry %0d %s, read back %s", k, e,
                (status == ST_OK) ? "acknowledged" : "refused", (rdata == value) ? "new" : "old");
     end
+
+    // core reset in each cycle of a ring read of a palette entry or a register: refused, or answered
+    // with what the entry or register held before the reset
+    for (int k = 0; k < 60; k++) begin
+      bit [15:0] addr;
+      bit [31:0] held;
+      int status;
+      bit [31:0] rdata;
+      longint t_first;
+      longint t_lo;
+      longint t_hi;
+      if (k % 2 == 0) begin
+        addr = ADDR_PALETTE + 16'((k * 53 + 7) % (4 * PALETTE_ENTRIES));
+        held = $urandom | 32'h0100_0000;
+      end else begin
+        addr = ADDR_FACTOR + 16'((k / 2) % CHANNELS);
+        held = 32'($urandom_range(1, 239));
+      end
+      reg_write(addr, held);
+      fork
+        ring_access(1'b0, addr, 0, 1, 1'b0, status, rdata, t_first, t_lo, t_hi);
+        begin
+          wait (ring_access_active && req_sampled);
+          repeat (6 + (k / 2) % 14) @(posedge clk);
+          core_reset_pulse(4, 0.1 + real'($urandom_range(0, 1000)) / 1000.0 * (period_ns - 0.2));
+        end
+      join
+      if (status == ST_TIMEOUT)
+        fail($sformatf("no reply to a read of %04h met by a core reset", addr));
+      else if (status == ST_OK && rdata != held)
+        fail($sformatf("read of %04h met by a core reset %0d cycles after its last byte answered %08h, not refused, holding %08h",
+                       addr, 7 + (k / 2) % 14, rdata, held));
+      wait_active();
+    end
     read_all_palettes();
   endtask
 
