@@ -36,24 +36,28 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   }
   unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
 
-  puts "clock arrival at every register and SRAM clock pin (ns)"
-  puts [format "%-6s %-5s %-9s %6s %6s %9s %9s %9s %7s  %s" \
-    mode corner clock sinks macros earliest mean latest skew verdict]
+  puts "clock arrival at every register and SRAM clock pin with the 5% OCV derates (ns): the late arrivals"
+  puts "(earliest, mean, latest, spread), the early ones (earliest, latest, spread), and the latest late less"
+  puts "the earliest early (a bound with no common-path credit, not judged)"
+  puts [format "%-6s %-5s %-9s %6s %6s %9s %9s %9s %7s %9s %9s %7s %9s  %s" \
+    mode corner clock sinks macros earliest mean latest skew "early min" "early max" skew bound verdict]
   foreach row $rows {
-    lassign $row - mode corner clock sinks macros earliest mean latest
+    lassign $row - mode corner clock sinks macros earliest mean latest - - - - - early_min early_max
     set skew [expr {$latest - $earliest}]
+    set early_skew [expr {$early_max - $early_min}]
     set verdict "not judged"
     if {$clock eq $judged_clock && $corner eq $judged_corner} {
-      set verdict [expr {$latest <= $max_insertion && $skew <= $max_skew ? "pass" : "FAIL"}]
+      set verdict [expr {$latest <= $max_insertion && $skew <= $max_skew && $early_skew <= $max_skew ? "pass" : "FAIL"}]
       if {$verdict eq "FAIL"} { set failed 1 }
       incr judged
     }
-    puts [format "%-6s %-5s %-9s %6d %6d %9.3f %9.3f %9.3f %7.3f  %s" \
-      $mode $corner $clock $sinks $macros $earliest $mean $latest $skew $verdict]
+    puts [format "%-6s %-5s %-9s %6d %6d %9.3f %9.3f %9.3f %7.3f %9.3f %9.3f %7.3f %9.3f  %s" \
+      $mode $corner $clock $sinks $macros $earliest $mean $latest $skew $early_min $early_max $early_skew \
+      [expr {$latest - $early_min}] $verdict]
   }
 
   puts ""
-  puts "clock arrival at the port registers, and the mean over every register without the SRAMs (ns)"
+  puts "late clock arrival at the port registers, and the mean over every register without the SRAMs, midway between early and late (ns)"
   puts [format "%-6s %-5s %-9s %6s %9s %9s %9s %7s %14s" \
     mode corner clock ports earliest mean latest skew "register mean"]
   foreach row $rows {
@@ -83,7 +87,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts "clock tree check: [llength $rows] rows and $judged judged, expected both clocks in every mode and corner"
     set failed 1
   }
-  puts "limits on $judged_clock at the $judged_corner corner: insertion at most $max_insertion ns, skew at most $max_skew ns"
+  puts "limits on $judged_clock at the $judged_corner corner with 5% OCV: latest late arrival at most $max_insertion ns, spread of the late and of the early arrivals each at most $max_skew ns"
   puts [expr {$failed ? "clock tree check FAIL" : "clock tree check pass"}]
   exit $failed
 }
@@ -98,8 +102,21 @@ foreach lef $macro_lefs { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 set clock_tree_built 1
-read_sdc [dict get $modes $mode]
+set sdc [dict get $modes $mode]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+# the figures are judged at the targets' 5% OCV, so the constraints must set it
+set channel [open $sdc]
+set sdc_text [read $channel]
+close $channel
+foreach {kind value} {early 0.95 late 1.05} {
+  foreach delay {cell_delay net_delay} {
+    if {![regexp -line "^\\s*set_timing_derate\\s+-$kind\\s+$value\\s+-$delay\\s*$" $sdc_text]} {
+      puts "clock tree check: $sdc sets no -$kind $value -$delay derate"
+      exit 1
+    }
+  }
+}
 
 # parasitics: the sign-off's SPEF of this corner when given, else estimated from placement
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -133,12 +150,15 @@ if {[llength [all_outputs]]} {
   }
 }
 
-# Insertion is the rising arrival at each register and SRAM clock pin, midway between early and
-# late so that the derates cancel, and skew is the spread of those arrivals.
+# At the targets' condition (slow corner, 5% OCV) a sink's rising arrival lies between its early
+# arrival (derate 0.95) and its late one (1.05). Insertion is the latest late arrival; skew is the
+# spread of the late arrivals, and of the early ones, each judged. The mean over the registers, which
+# the spine is balanced to, is taken midway between early and late.
 set counted 0
 set macro_sinks 0
 foreach clock [all_clocks] {
-  set arrivals {}
+  set late_arrivals {}
+  set early_arrivals {}
   set register_arrivals {}
   set port_arrivals {}
   set clock_macros 0
@@ -149,17 +169,18 @@ foreach clock [all_clocks] {
       puts "no arrival of [get_full_name $clock] at [get_full_name $pin]"
       exit 1
     }
-    set arrival [expr {($early + $late) / 2}]
-    lappend arrivals $arrival
+    lappend late_arrivals $late
+    lappend early_arrivals $early
+    set middle [expr {($early + $late) / 2}]
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       incr clock_macros
     } else {
-      lappend register_arrivals $arrival
+      lappend register_arrivals $middle
     }
-    if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend port_arrivals $arrival }
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend port_arrivals $late }
   }
-  if {![llength $arrivals]} { puts "clock [get_full_name $clock] reaches no register"; exit 1 }
-  incr counted [llength $arrivals]
+  if {![llength $late_arrivals]} { puts "clock [get_full_name $clock] reaches no register"; exit 1 }
+  incr counted [llength $late_arrivals]
   incr macro_sinks $clock_macros
   set register_mean -
   if {[llength $register_arrivals]} {
@@ -170,9 +191,10 @@ foreach clock [all_clocks] {
     set port_figures [list [tcl::mathfunc::min {*}$port_arrivals] \
       [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}] [tcl::mathfunc::max {*}$port_arrivals]]
   }
-  lappend rows [list row $mode $corner [get_full_name $clock] [llength $arrivals] $clock_macros \
-    [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::max {*}$arrivals] $register_mean [llength $port_arrivals] {*}$port_figures]
+  lappend rows [list row $mode $corner [get_full_name $clock] [llength $late_arrivals] $clock_macros \
+    [tcl::mathfunc::min {*}$late_arrivals] [expr {[tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}] \
+    [tcl::mathfunc::max {*}$late_arrivals] $register_mean [llength $port_arrivals] {*}$port_figures \
+    [tcl::mathfunc::min {*}$early_arrivals] [tcl::mathfunc::max {*}$early_arrivals]]
 }
 if {$counted != [llength [all_registers -clock_pins]] || $macro_sinks != $macros} {
   puts "clocks reach $counted of [llength [all_registers -clock_pins]] register clock pins, $macro_sinks of $macros macros"

@@ -2,3 +2,7 @@
 create_clock -name clk -period 11.428 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
