@@ -178,14 +178,21 @@ check-sram-pins-eco:
 check-clock:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_CHECK) scripts/clock_tree_check.tcl
 
-# the kept case spreads clk by twelve buffers; a derivative's mean-arrival rule is left out of it
+# the kept cases: clk spread by twelve buffers, and clk behind a chain whose arrival midway between
+# early and late is under 3.0 ns and whose late arrival is over it; a derivative's mean-arrival rule is
+# left out of both
 check-clock-bad:
 	$(PYTHON_EXE) $(CASES)/clock_tree/generate.py $(CHECK_DIR)/clock_bad
 	cmp $(CHECK_DIR)/clock_bad/design.def $(CASES)/clock_tree/design.def
+	cmp $(CHECK_DIR)/clock_bad/design_late.def $(CASES)/clock_tree/design_late.def
 	cmp $(CHECK_DIR)/clock_bad/clocks.sdc $(CASES)/clock_tree/clocks.sdc
 	! CLOCK_DEF=$(CASES)/clock_tree/design.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc CLOCK_MEAN_REFERENCE= \
 	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_bad/check.log 2>&1
 	grep -E "^(func|shift) +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_bad/check.log | wc -l | grep -qx 2
+	! CLOCK_DEF=$(CASES)/clock_tree/design_late.def CLOCK_SDC=$(CASES)/clock_tree/clocks.sdc CLOCK_MEAN_REFERENCE= \
+	  $(OPENROAD_CHECK) scripts/clock_tree_check.tcl > $(CHECK_DIR)/clock_bad/check_late.log 2>&1
+	grep -E "^(func|shift) +slow +clk .* FAIL$$" $(CHECK_DIR)/clock_bad/check_late.log | wc -l | grep -qx 2
+	grep -E "^func +slow +clk " $(CHECK_DIR)/clock_bad/check_late.log | awk '$$14 == "FAIL" && $$8 > 3.0 && ($$8 + $$11) / 2 < 3.0 { found = 1 } END { exit !found }'
 
 # the mean-arrival rule of a derivative that has one: a reference 0.3 ns away must fail it
 check-clock-mean-bad:
