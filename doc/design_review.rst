@@ -235,8 +235,9 @@ slot rule of case E1 is the one that the ECO 1 patch implements.
        slot for the whole sweep and the frame goal cannot hold.
      - medium
      - The frame goal is stated for at most five increment slots in eight
-       per channel during an epoch. Above that rate the frame stretches
-       while the epoch runs.
+       per channel during an epoch, with each channel's increments alternating
+       between its two banks; increments in random banks stretch the frame at
+       lower rates. Above that rate the frame stretches while the epoch runs.
      - the ECO revision's run ``+test=workload`` at the sustained rate; no run drives increments above five slots in eight
    * - E4
      - A cone cut only at registers, ports and macro pins copies the lanes'

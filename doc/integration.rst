@@ -93,8 +93,12 @@ grid serve either. Only the timing views and the netlist differ.
      - at least six of any eight cycles; the rasterizer must not rely on
        more while ``STATUS[24+c]`` shows an epoch pending
    * - increment rate for the frame goal during an epoch
-     - up to seven slots in eight per channel
-     - up to five slots in eight per channel
+     - up to seven slots in eight per channel, when each channel's increments
+       alternate between its two banks; increments in random banks stretch the
+       frame at lower rates
+     - up to five slots in eight per channel, when each channel's increments
+       alternate between its two banks; increments in random banks stretch the
+       frame at lower rates
    * - sweep of an epoch under continuous increments
      - can stretch without bound
      - within 16,389 cycles of the epoch's start
@@ -384,8 +388,9 @@ chip, the drop of the TopMetal2 grid adds to it.
 Test
 ----
 
-Scan shift runs at 20 MHz with scan_mode and scan_en high. scan_mode holds both reset
-synchronizers released and the SRAM enables off. There are nine chains: scan_in[0] to [7] on
+Scan shift runs at 20 MHz with scan_mode and scan_en high; rst_n and ring_rst_n are held high
+during shift. scan_mode holds both reset synchronizers' outputs released and the SRAM enables
+off. There are nine chains: scan_in[0] to [7] on
 clk with 1,083 flops each and scan_in[8] on ring_clk with 161 flops, each ending at the
 scan_out of the same index. In the low-power derivative chains 1, 3, 5 and 7 hold 1,084 flops, with
 the four flags of its palette word reuse. The SRAMs are not on the chains and have their BIST pins tied off.

@@ -298,8 +298,8 @@ leaves ``ring_out`` within 16 ``ring_clk`` cycles after the request's last
 byte, unless the ring node is reset in between. The crossing is idle again
 within 4 ``ring_clk`` cycles after the reply's header leaves, while a
 controller that waits for the reply cannot deliver the next request's last
-byte sooner than 15 cycles after that header (7 reply bytes, one low cycle
-and 7 request bytes). A controller that keeps this rule therefore does not meet
+byte sooner than 13 cycles after that header (the 7 reply bytes, then 7
+request bytes). A controller that keeps this rule therefore does not meet
 a busy crossing. If it breaks the rule, a frame arriving while the node sends
 a reply is forwarded first and the reply starts again after it, and a request
 consumed while the crossing is busy may get no reply. The controller retries a
@@ -548,7 +548,9 @@ Epochs and configuration
      - words that reach the multiply stage after the write use the new factor,
        and which words those are is order free
    * - PRIORITY write while tiles stream
-     - as a ring write of a palette entry (see Palettes)
+     - no bubble; a pixel uses the old or the new order, never a mixture, the
+       old before the request's last byte and the new from the first pixel of
+       the second tile that starts after the reply's header
    * - read of SWEEP_CYCLES_c or STATUS as an epoch ends
      - order free, the value before or after the end
    * - epoch end while earlier words' decays are in flight
@@ -594,7 +596,8 @@ to the next.
      - to
    * - P1 receive
      - the request's header arrives
-     - its last byte arrives, the payload is loaded
+     - the payload is loaded, one ``ring_clk`` cycle after its last byte
+       arrives
    * - P2 request
      - req rises (the next ``ring_clk`` cycle)
      - the core side sees req high (3 to 4 ``clk`` cycles)
@@ -821,7 +824,7 @@ and 32,758 at 2.
 
 A timer expiry while an epoch is pending is dropped, as in the base, so a
 ``PERIOD_c`` shorter than the sweep bound of the setting drops expiries while
-increments stream (at 2, every other expiry for a period under 32,773).
+increments stream (at 2, an epoch lasts up to 32,773 cycles, and every expiry within it is dropped).
 Software that wrote ones into PRIORITY ``[9:8]`` of the earlier revisions,
 where they were ignored, now changes the reservation. A revision with the
 field is told apart by writing 1 to RESERVE and reading it back.

@@ -556,9 +556,11 @@ connected by the stitching.
 
 ``scan_en`` is the shift enable and also the test enable of the clock gates.
 ``scan_mode`` is static during test. It holds both reset synchronizers'
-outputs released, the second core reset included, so the resets do not act
-during shift, and forces the SRAM enables off to keep the macros from being
-accessed with random pin values.
+outputs released, the second core reset included, and forces the SRAM enables
+off to keep the macros from being accessed with random pin values. The first
+two flops of each synchronizer are cleared by ``rst_n`` or ``ring_rst_n``
+directly and sit on the chains, so both reset inputs are held high during
+shift.
 
 Floorplan and clocking
 ----------------------
@@ -937,8 +939,10 @@ keeps its base place after increments and ahead of the sweep in every slot
 that is not reserved, and is last in a reserved slot. During an epoch the
 sweep takes two read slots in eight, so the frame goal of 32,768 cycles holds
 when increments use at most five read slots in eight per channel during an
-epoch, leaving readout one. Above that rate the frame stretches while an epoch
-runs. The sustained workload run of the ECO revision's bench measures the
+epoch and each channel's increments alternate between its two banks, leaving
+readout one slot of the bank of its next word. Readout can use only a slot of
+that bank, so increments in random banks stretch the frame at lower rates, and
+above that rate the frame stretches while an epoch runs. The sustained workload run of the ECO revision's bench measures the
 frame with epochs pending.
 
 Saturation flag (ECO 2)
@@ -1245,7 +1249,9 @@ which counts from the first read issue, reads 4,094 P + 6 in that case:
      - ``SWEEP_CYCLES_c`` then
      - read slots of a bank pair open to increments during an epoch
      - of them usable by increments for the frame goal of 32,768 cycles
-       (readout needs one in eight)
+       (readout needs one in eight), when each channel's increments alternate
+       between its two banks; increments in random banks stretch the frame at
+       lower rates
    * - 0, every fourth
      - 16,389 (16,384 plus the loop latency of 5)
      - 16,382
@@ -1276,7 +1282,9 @@ the epoch ends within 4,096 P + 5 cycles of its start, as under that period
 alone. A write of 3 during an epoch gives the base's strict priority from the
 next cycle, and a write back to a period resumes the reservation at the count's
 next match, within 2 P cycles, so D cycles at 3 add at most D + 2 P cycles. The frame condition of a setting holds for the increments' rate during an
-epoch; above it the frame stretches while an epoch runs, as in ECO 1.
+epoch when each channel's increments alternate between its two banks; increments
+in random banks stretch the frame at lower rates, and above that rate the frame
+stretches while an epoch runs, as in ECO 1.
 
 ECO 3 adds 2 flops for the field, one count flop in each of the four arbiters,
 the match logic in each arbiter, the field's load enable, and bits ``[9:8]`` of

@@ -43,7 +43,7 @@ reason = "outside resets, asserted asynchronously and released through a two-flo
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "scan_mode holds both reset synchronizers released in shift, so the outside resets reach no register"
+reason = "in shift, scan_mode holds the reset synchronizers' outputs released and rst_n and ring_rst_n are held high, since the synchronizers' first two flops sit on the chains"
 
 [[crossing]]
 scheme = "synchroniser"
