@@ -63,6 +63,14 @@ buffer_ports -inputs -outputs
 # scan_en is held by case analysis in this mode, so its tree needs -case_ports
 estimate_parasitics -placement
 repair_design -case_ports
+# The nets behind scan_en and scan_mode are constant under the case analysis too, so the repair above
+# sees no slew on them, while sign-off judges it (an inverter pair that synthesis left on scan_mode
+# drove nine pins across the die at 3.6 ns). They are repaired once more with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_connect
 set repaired [clock seconds]
