@@ -17,6 +17,11 @@ set fixed_pins flow/compact_pins.tcl
 set rc_script flow/kit_rc.tcl
 set kit_parasitics 1
 
+# Clock taps of buf_16: with buf_8 taps the east tap (1,938 sinks, most behind clock gates) set the
+# taps' goal at 2.887 ns at the clock tree stage, 3.03 ns at the late 5% derate, over the insertion
+# limit of 3.0 ns; buf_16 taps bring the goal to 2.678 ns.
+set clock_tap_master sg13g2_buf_16
+
 # the own outline check holds the derivative to the base's width, the area goal and no band
 set outline_die_width 4026.72
 set outline_area_max 7100000

@@ -65,7 +65,7 @@ proc trunk_run {name from to input} {
 # trunk: from the corner pin north along the west margin to the channel, then east along its middle,
 # with one node under each channel's bank clock pins and one at the east end
 set trunk_master sg13g2_buf_16
-set tap_master sg13g2_buf_8
+set tap_master $clock_tap_master
 set trunk_repeater_distance 850.0
 set trunk_cells {}
 set clock_port [$block findBTerm clk]

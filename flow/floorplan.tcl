@@ -37,7 +37,7 @@ set flop_growth [expr {$flop_growth * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-# a speed grade keeps the base's outline, whatever its own netlist adds up to
+# the frozen outline where the settings hold one (flow/settings.tcl), whatever the netlist adds up to
 if {[info exists fixed_core_size]} { lassign $fixed_core_size core_width core_height }
 set core_llx $margin_x
 set core_lly $margin_y

@@ -13,9 +13,9 @@ set leaf_slew_limit 0.15
 # compact's (2.747 ns, func, slow corner, on sign-off's parasitics)
 set clock_mean_reference 2.747
 set clock_mean_tolerance 0.1
-# the smaller leaves leave the latest lane tap about 0.11 ns earlier than the compact's (2.921 ns
-# at the clock tree stage), so the taps are balanced to the compact's arrival
-set tap_goal_floor 2.92
+# the smaller leaves leave the latest lane tap earlier than the compact's (2.678 ns at the clock tree
+# stage), so the taps are balanced to the compact's arrival
+set tap_goal_floor 2.678
 
 # global route leaves one Metal2 edge beside palette 2 a track over its adjusted capacity, with free
 # tracks on it (the compact's tightest spot, at 114% there too); detailed routing takes it

@@ -48,6 +48,11 @@ set kept_net_patterns {*.sat_any *.grant_increment *.grant_readout *.grant_sweep
 # floorplan outline
 set utilization 0.46
 set aspect 1.5
+# The outline and the channel that the floorplan stage computed from the netlist of the RTL freeze
+# (specification, Floorplan and clocking), held: the core reset mend changed the synthesized cell
+# area after the freeze, and the implementations keep the frozen outline and pins.
+set fixed_core_size {3986.40 2661.12}
+set fixed_channel_height 363.0
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -121,6 +126,8 @@ set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set macro_skew_budget 10.0
 # the taps are balanced to the latest lane tap, or to this arrival (ns, slow) where it is later
 set tap_goal_floor 0.0
+# the buffer of each clock tap (flow/cts.tcl)
+set clock_tap_master sg13g2_buf_8
 # buffers of the leaf trees under the taps and behind the clock gates
 set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # a derivative may be held to another's mean register arrival of clk (func, slow) by the own clock check
@@ -135,9 +142,12 @@ set capture_at_pins 0
 # a grade may place every signal pin from a file of place_pin commands (flow/pins.tcl)
 set fixed_pins ""
 
-# routing: any overflow of global route stops the stage, unless a grade allows edges over the
-# adjusted capacity that still have free tracks
-set allow_overflow_with_free_tracks 0
+# routing: global route may leave edges over the adjusted capacity alone, where the router states
+# that each still has free tracks, and detailed routing's markers then judge; any other overflow
+# stops the stage. In the frozen outline with the mended RTL, the base's placement leaves one Metal2
+# edge at the east end a track over its adjusted capacity, with free tracks on it (as the grade
+# and the low-power derivative have).
+set allow_overflow_with_free_tracks 1
 # a grade may buffer SRAM inputs whose slew at the kit's RC comes near the SRAMs' limit
 # (flow/macro_slew.tcl, after the route stage's rounds); 0 turns the round off
 set macro_slew_margin 0
