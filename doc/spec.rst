@@ -144,6 +144,11 @@ asserted and released at a clock edge, two cycles after the synchronized core
 reset, and is held released in scan mode. It resets synchronously the enable
 registers of every SRAM and every register from the ring bridge's command
 registers to the palette pins. These registers have no asynchronous reset.
+The crossing's ack, which feeds only the ring side's synchronizer, is cleared
+at once by the synchronized core reset and also by the second one, so that no
+access that a core reset meets is acknowledged: the configuration registers
+and the palette read register clear at once, and the bridge's state machine
+only at the second reset.
 The address and data registers of the SRAM pins have no reset at all. A core
 reset that falls within a cycle therefore leaves the pins steady until the
 next edge, an access already at the pins completes whole, and no register on
@@ -473,10 +478,11 @@ The minimum length of ``rst_n`` is 4 ``clk`` cycles with ``clk`` running.
 
    * - item
      - needs
-   * - flops with an asynchronous reset, including ``inc_active``
+   * - flops with an asynchronous reset, including ``inc_active`` and the
+       crossing's ack
      - the assertion only
-   * - registers on the second core reset (SRAM enables, the ring bridge
-       with the crossing's ack, the palette access path)
+   * - registers on the second core reset (SRAM enables, the ring bridge's
+       state machine and command registers, the palette access path)
      - two rising edges with the synchronized reset low, because the first
        can fall inside the setup window of the second reset's first flop
    * - clock gates
@@ -566,10 +572,12 @@ Floorplan and clocking
 ----------------------
 
 The outline follows from the synthesized cell area and the macro area at a
-starting utilization of 46% and an aspect ratio of 1.5 wide. It is computed by
-the floorplan stage from the netlist of the RTL freeze and is held as the
-die-area goal of the sign-off limits. The figures below are those of the
-signed-off base layout.
+starting utilization of 46% and an aspect ratio of 1.5 wide. The floorplan
+stage computed it from the netlist of the RTL freeze, and the floorplan
+settings hold that outline and its channel height (363.0 um), since the core
+reset mend of the ring bridge changed the synthesized cell area after the
+freeze; it is the die-area goal of the sign-off limits. The figures below are
+those of the frozen netlist.
 
 .. list-table:: Main sizes
    :header-rows: 1
