@@ -3,21 +3,18 @@
 
 The cone copy (scripts/eco_cones.py) rebuilds every grant of the four arbiters, since the grants are
 kept nets whose function changed: their new drivers, on spares, then stand far from the logic that
-reads them. ECO 3 changes the grants only through the window match, and ECO 2's netlist must read
-the window's bit 1 on the grants' path in exactly one gate of each arbiter (past buffers; the
-window's next state and the scan chain aside). With the match's complement, kill, put on that one
-pin, the gate computes ECO 3's reserved term:
+reads them. ECO 3 changes the grants only through the window match, and ECO 2's netlist reads the
+window's bit 1 in exactly one gate of each arbiter's reserved term (besides its own next state and
+the scan chain). With the match's complement, kill, put on that one pin, the gate computes ECO 3's
+reserved term:
 
     ECO 2:  reserved = epoch_pending & slot_open & w0 & ~w1
     ECO 3:  reserved = epoch_pending & slot_open & w0 & match(w2, w1, RESERVE)
     match:  RESERVE 0: ~w1   1: 1   2: ~w1 & ~w2   3: 0
     kill = ~match / w0 = (R1 & R0) | (~R0 & w1) | (R1 & ~R0 & w2)
 
-The gate's function holds for every value of the pin, so it holds with kill on it. Where synthesis
-shares that gate with the window's next state, which must keep its function, a copy of it on a
-spare takes kill and feeds the loads that only the grants read (a nand3b that reads the window on
-A_N is copied as a nand3 that reads kill's complement, from one inverter). Per arbiter kill is one
-a22oi and one nand2; four decode gates beside the setting's register serve all four:
+The gate's function holds for every value of the pin, so it holds with kill on it. Per arbiter
+kill is one a22oi and one nand2; four decode gates beside the setting's register serve all four:
 
     off_n = nand2(R1, R0)      r0_n = inv(R0)      r1_n = inv(R1)      every8 = nor2(r1_n, R0)
     t     = a22oi(r0_n, w1, every8, w2)            kill = nand2(off_n, t)
@@ -40,8 +37,6 @@ CHANNELS = 4
 ARBITER = 'u_store.u_chan[%d].u_sched.u_arbiter'
 SETTING = 'u_config.reserve_q[%d]'
 PASS_THROUGH = re.compile(r'sg13g2_(buf|dlygate)\w*$')
-SPARE_KINDS = {'sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_nand3_1', 'sg13g2_nor3_1', 'sg13g2_a21oi_1',
-               'sg13g2_o21ai_1', 'sg13g2_a22oi_1', 'sg13g2_xnor2_1'}
 
 
 def cone_gates(netlist, sequential, net):
@@ -64,64 +59,37 @@ def cone_gates(netlist, sequential, net):
     return gates
 
 
-def outputs(netlist, name):
-    master, pins = netlist.insts[name]
-    return [pins[pin][0] for pin in pins if netlist.direction(master, pin) == 'output' and pins[pin]]
-
-
 def reserved_pin(netlist, sequential, channel):
-    """The one gate input on the reserved term's path that reads the window's bit 1, past buffers.
-
-    Returns the gate, its pin, its master, the window's Q net, and whether the gate is shared with the
-    window's next state (whose function must stay), with the loads of its output, past buffers, that
-    only the grants read."""
-    arbiter = ARBITER % channel
-    register = arbiter + '.window[1]'
+    """The one gate input that reads the window's bit 1 outside its next state and the scan chain."""
+    register = ARBITER % channel + '.window[1]'
     if register not in netlist.insts:
         raise SystemExit('no register %s in the start netlist' % register)
     master, pins = netlist.insts[register]
     q_net = pins['Q'][0]
-    next_state = set()
-    for bit in (0, 1):
-        next_state |= cone_gates(netlist, sequential, netlist.insts[arbiter + '.window[%d]' % bit][1]['D'][0])
-    grant_cone = set()
-    for net in netlist.driver:
-        if net.startswith(arbiter + '.grant_'):
-            grant_cone |= cone_gates(netlist, sequential, net)
-    if not grant_cone:
-        raise SystemExit('arbiter %d: no grant cone in the start netlist' % channel)
-
-    def loads_past_buffers(net):
-        found = []
-        queue = [net]
-        while queue:
-            net = queue.pop()
-            for name, pin, _ in netlist.loads.get(net, []):
-                load_master, load_pins = netlist.insts[name]
-                if pin == 'SCD' or load_master == 'sg13g2_antennanp' or load_master in sequential:
-                    continue
-                if PASS_THROUGH.match(load_master):
-                    queue.append(load_pins['X'][0])
-                    continue
-                found.append((name, pin, load_master, net))
-        return found
-
-    found = [load for load in loads_past_buffers(q_net) if load[0] in grant_cone]
+    next_state = cone_gates(netlist, sequential, pins['D'][0])
+    found = []
+    queue = [q_net]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin, _ in netlist.loads.get(net, []):
+            load_master, load_pins = netlist.insts[name]
+            if pin == 'SCD' or load_master == 'sg13g2_antennanp' or name in next_state:
+                continue
+            if PASS_THROUGH.match(load_master):
+                queue.append(load_pins['X'][0])
+                continue
+            found.append((name, pin, load_master, net))
     if len(found) != 1:
-        raise SystemExit('arbiter %d: window[1] read on the grants\' path by %d gates: %s' % (channel, len(found), found))
+        raise SystemExit('arbiter %d: window[1] read by %d gates outside its next state and scan: %s'
+                         % (channel, len(found), found))
     name, pin, load_master, net = found[0]
-    if name not in next_state:
-        return name, pin, load_master, q_net, None
-    # shared with the next state: the grants' loads of its output move to a copy
-    grant_loads = []
-    for load in loads_past_buffers(outputs(netlist, name)[0]):
-        if load[0] in next_state and load[0] in grant_cone:
-            raise SystemExit('arbiter %d: %s is shared with the next state behind %s too' % (channel, load[0], name))
-        if load[0] in grant_cone:
-            grant_loads.append(load)
-    if not grant_loads:
-        raise SystemExit('arbiter %d: %s reaches the grants through no load' % (channel, name))
-    return name, pin, load_master, q_net, grant_loads
+    if net != q_net:
+        raise SystemExit('arbiter %d: the reserved term reads window[1] behind a buffer (%s)' % (channel, net))
+    return name, pin, load_master, q_net
 
 
 def main():
@@ -197,38 +165,14 @@ def main():
     connect = list(copy['connect'])
     report = []
     for channel in range(CHANNELS):
-        gate, pin, master, w1, grant_loads = reserved_pin(start, sequential, channel)
+        gate, pin, master, w1 = reserved_pin(start, sequential, channel)
         w2 = registers[ARBITER % channel + '.window[2]']['pins']['Q']
         add('eco3_rect_t%d' % channel, 'sg13g2_a22oi_1',
             {'A1': 'eco3_rect_r0_n', 'A2': w1, 'B1': 'eco3_rect_every8', 'B2': w2, 'Y': 'eco3_rect_t%d' % channel})
         add('eco3_rect_kill%d' % channel, 'sg13g2_nand2_1',
             {'A': 'eco3_rect_off_n', 'B': 'eco3_rect_t%d' % channel, 'Y': 'eco3_rect_kill%d' % channel})
-        if grant_loads is None:
-            connect.append({'inst': gate, 'pin': pin, 'net': 'eco3_rect_kill%d' % channel})
-            report.append('arbiter %d: %s (%s) pin %s takes kill in place of %s' % (channel, gate, master, pin, w1))
-            continue
-        # The gate also feeds the window's next state, so a copy with kill on the pin feeds the grants'
-        # loads. A nand3b that reads the window on A_N is copied as a nand3 (a spare kind) that reads
-        # kill's complement on A.
-        gate_pins = start.insts[gate][1]
-        if master == 'sg13g2_nand3b_1' and pin == 'A_N':
-            add('eco3_rect_keep%d' % channel, 'sg13g2_inv_1',
-                {'A': 'eco3_rect_kill%d' % channel, 'Y': 'eco3_rect_keep%d' % channel})
-            add('eco3_rect_copy%d' % channel, 'sg13g2_nand3_1',
-                {'A': 'eco3_rect_keep%d' % channel, 'B': gate_pins['B'][0], 'C': gate_pins['C'][0],
-                 'Y': 'eco3_rect_copy%d' % channel})
-        elif master in SPARE_KINDS:
-            connections = {load_pin: nets[0] for load_pin, nets in gate_pins.items() if nets}
-            output = [load_pin for load_pin in connections if start.direction(master, load_pin) == 'output']
-            connections[pin] = 'eco3_rect_kill%d' % channel
-            connections[output[0]] = 'eco3_rect_copy%d' % channel
-            add('eco3_rect_copy%d' % channel, master, connections)
-        else:
-            raise SystemExit('arbiter %d: no spare kind copies %s (%s) with the window on %s' % (channel, gate, master, pin))
-        for load, load_pin, _, _ in grant_loads:
-            connect.append({'inst': load, 'pin': load_pin, 'net': 'eco3_rect_copy%d' % channel})
-        report.append('arbiter %d: %s (%s) pin %s also feeds the next state; a copy with kill feeds %s'
-                      % (channel, gate, master, pin, ', '.join('%s/%s' % (load, load_pin) for load, load_pin, _, _ in grant_loads)))
+        connect.append({'inst': gate, 'pin': pin, 'net': 'eco3_rect_kill%d' % channel})
+        report.append('arbiter %d: %s (%s) pin %s takes kill in place of %s' % (channel, gate, master, pin, w1))
 
     edits = {'cells': cells, 'nets': nets, 'connect': connect, 'move_driver': [],
              'registers': copy['registers'],
