@@ -62,11 +62,13 @@ ci-eco3: eco-sources
 # the command on each, started one after another as the memory allows (signoff-all, below). The
 # project's own checks, the hand-off views and the equivalence chain of every delivered netlist
 # follow. It ends by showing that the databases still hold what the sign-off runs read, and that the
-# released layouts are byte for byte those of releases 1.0.1, 1.1, 1.2, 1.3 and 1.4.
+# layouts are byte for byte those that release 1.5 lists (release 1.4's spare-cell and ECO 3 layouts,
+# on which those two revisions take the core reset mend, are checked against release 1.4's listing
+# where they are rebuilt, at that release's commit).
 signoff: gds eco1 eco2 grade compact lowpower spares eco3 check-signoff-queue-bad signoff-all signoff-spef \
   signoff-spef-eco signoff-spef-grade signoff-spef-compact signoff-spef-lowpower \
   own-checks own-checks-eco views own-checks-grade own-checks-compact own-checks-lowpower own-checks-spares \
-  own-checks-eco3 spare-plan equivalence-eco3-reset equivalence-eco3-reset-bad check-eco3-write-cycle \
+  own-checks-eco3 equivalence-eco3-reset equivalence-eco3-reset-bad check-eco3-write-cycle \
   check-eco3-write-cycle-bad equivalence-chain-all \
   equivalence-chain-bad equivalence-chain-eco3-bad signoff-inputs-check check-release-files
 
@@ -145,11 +147,9 @@ signoff-inputs-check:
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(LOWPOWER_CONFIG) | cmp - $(SIGNOFF_LOWPOWER_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SPARES_CONFIG) $(ECO3_CONFIG) | cmp - $(SIGNOFF_REVISION_INPUTS)
 
-# the released layouts rebuild byte for byte: the files of release 1.0.1's record (the base and the
-# ECO revision), of release 1.1's (the 100 MHz grade), of release 1.2's (the compact derivative) and of
-# release 1.3's (the low-power derivative)
-RELEASE_FILES := runs/release_1.0.1.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 \
-  runs/release_1.4.sha256
+# the released layouts rebuild byte for byte: the files of release 1.5's listing (all seven); the
+# listings of releases 1.0.1 to 1.4 rebuild at commit a618e31
+RELEASE_FILES := runs/release_1.5.sha256
 check-release-files:
 	for listing in $(RELEASE_FILES); do $(PYTHON_EXE) scripts/signoff_inputs.py --check $$listing || exit 1; done
 

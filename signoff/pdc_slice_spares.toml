@@ -66,11 +66,10 @@ names = ["inc_data[29]", "inc_data[30]", "inc_data[31]", "inc_data[61]", "inc_da
 reason = "reserved bits [31:29] of each flit lane, which the link format leaves for later use and the slice ignores"
 
 [frozen]
-start = "build/eco/eco2/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/release_1.4/build/eco/spares/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["spare_*"]
-reason = "the spare flops are sinks added to existing leaf nets of the core clock's tree"
+reason = "the core reset mend is a change in metal alone on release 1.4's spare-cell revision"
 
 # spare-cell revision's own goals: ECO 2's function, and no existing instance moved, removed or resized
 [[goal]]
