@@ -74,15 +74,16 @@ equivalence-chain-eco: $(addsuffix /passed,$(ECO_CHAIN_LINKS))
 	python3 tools/chain_summary.py $(ECO_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary.txt; status=$$?; cat $(ECO_CHAIN_DIR)/summary.txt; \
 	  exit $$status
 
-# The spare-cell revision against ECO 2, both routed, registers paired and chains compared (the spares'
-# outputs reach nothing); ECO 3 as ECO 2, from its patched RTL to its synthesis on the spare kinds
+# The spare-cell revision against the ECO revision's synthesis, as ECO 2's routed netlist (the spares'
+# outputs reach nothing; its layout is release 1.4's with the core reset mend in metal, so its chains
+# are not the ECO revision's); ECO 3 as ECO 2, from its patched RTL to its synthesis on the spare kinds
 # and on to its routed netlist.
 SPARES_ROUTED := $(ECO_DIR)/spares/final.v
 ECO3_RTL_COPY := $(ECO_DIR)/rev3/rtl
 ECO3_SYNTH := $(ECO_DIR)/rev3_spare/synth.v
 ECO3_STAGES := $(ECO_DIR)/rev3_spare/synth/stages
 ECO3_ROUTED := $(ECO_DIR)/eco3/final.v
-$(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/eco2_spares,$(ECO_ROUTED),$(SPARES_ROUTED),tools/eqcheck_routed.yaml,))
+$(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed_spares,$(ECO_SYNTH),$(SPARES_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
 
 $(ECO_CHAIN_DIR)/rtl_synth_eco3.sum: FORCE
 	$(call content_sum,$(ECO3_RTL_COPY)/*.sv $(ECO3_SYNTH) $(ECO3_STAGES)/* tools/eqcheck_eco_synth.yaml $(SLOW_LIBS),$(EQCHECK) --version && $(GATESYN) --version && echo LANES=$(LANES))
@@ -101,7 +102,7 @@ $(ECO_CHAIN_DIR)/rtl_synth_eco3/passed: $(ECO_CHAIN_DIR)/rtl_synth_eco3.sum
 
 $(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed_eco3,$(ECO3_SYNTH),$(ECO3_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
 
-ECO3_CHAIN_LINKS := $(ECO_CHAIN_DIR)/eco2_spares $(ECO_CHAIN_DIR)/rtl_synth_eco3 $(ECO_CHAIN_DIR)/synth_routed_eco3
+ECO3_CHAIN_LINKS := $(ECO_CHAIN_DIR)/synth_routed_spares $(ECO_CHAIN_DIR)/rtl_synth_eco3 $(ECO_CHAIN_DIR)/synth_routed_eco3
 .PHONY: equivalence-chain-eco3 equivalence-chain-eco3-bad
 equivalence-chain-eco3: $(addsuffix /passed,$(ECO3_CHAIN_LINKS))
 	python3 tools/chain_summary.py $(ECO3_CHAIN_LINKS) > $(ECO_CHAIN_DIR)/summary_eco3.txt; status=$$?; \

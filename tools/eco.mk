@@ -54,91 +54,69 @@ $(ECO_DIR)/%/edits.tcl: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$
 	@tail -3 $(@D)/edits.log
 	mv -f $@.next $@
 
-# The spare plan: ECO 1 and ECO 2 mapped onto the spare kinds, each new cell in the region of its
-# neighbours in the layout that the ECO started from. ECO 3, laid onto ECO 2's layout, joined the
-# plan in its one revision, when its copy found the east end short of inverters.
-SPARE_PLAN := $(ECO_DIR)/plan/spare_plan.txt
-.PHONY: spare-plan
-spare-plan: $(SPARE_PLAN)
-$(ECO_DIR)/plan/%.json: $$(call eco_old_synth,$$*) $(ECO_DIR)/$$(call eco_rev,$$*)_spare/synth.v $$(call eco_start_netlist,$$*) scripts/eco_cones.py
-	@mkdir -p $(@D)
-	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --old $(call eco_old_synth,$*) \
-	  --new $(ECO_DIR)/$(call eco_rev,$*)_spare/synth.v --start $(call eco_start_netlist,$*) $(addprefix --kept ,$(ECO_KEPT)) \
-	  --prefix $* --scan-master sg13g2_sdfrbpq_1 --flop-master sg13g2_dfrbpq_1 \
-	  --expect-registers $(call eco_registers,$*) --output $(@D)/$*.tcl --json $@.next > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-	mv -f $@.next $@
-
-$(SPARE_PLAN): $(ECO_DIR)/plan/eco1.json $(ECO_DIR)/plan/eco2.json $(ECO_DIR)/plan/eco3.json scripts/spare_plan.py flow/spare_settings.tcl
-	$(PYTHON_EXE) scripts/spare_plan.py $(addprefix --lef ,$(LEFS)) --eco eco1=$(ECO_DIR)/plan/eco1.json,$(DB_DIR)/final.def \
-	  --eco eco2=$(ECO_DIR)/plan/eco2.json,$(ECO_DIR)/eco1/final.def --eco eco3=$(ECO_DIR)/plan/eco3.json,$(ECO_DIR)/eco2/final.def --settings flow/spare_settings.tcl --output $@.next > /dev/null || { tail -12 $@.next; exit 1; }
-	mv -f $@.next $@
-
 $(ECO_DIR)/%/route.odb: $(ECO_DIR)/%/edits.tcl $$(call eco_start_odb,$$*) flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
 	@mkdir -p $(@D)/reports
 	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports ECO=$* ECO_START=$(call eco_start_odb,$*) ECO_EDITS=$< \
 	  $(PNR) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -40 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/reports/$*_summary.txt
 
-# spare cells on ECO 2's routed database
-.PHONY: spares
+# Release 1.4's spare-cell and ECO 3 layouts, rebuilt from its commit in a folder of their own and
+# checked byte for byte against that release's listing. The two revisions take the core reset mend in
+# metal alone on them, so that their base layers stay release 1.4's; the stages that made them (spare
+# placement, ECO 3's cones and rectification) run at that commit and not in this tree's build.
+RELEASE14_COMMIT := a618e316d7111cd167b0bf0b2e2f8f56c96aa2fd
+RELEASE14_TREE := build/release_1.4
+RELEASE14_ECO := $(RELEASE14_TREE)/build/eco
+.PHONY: release-1.4-revisions
+release-1.4-revisions: $(RELEASE14_TREE)/built
+$(RELEASE14_TREE)/built:
+	rm -rf $(RELEASE14_TREE) && mkdir -p $(RELEASE14_TREE)
+	git archive $(RELEASE14_COMMIT) | tar -x -C $(RELEASE14_TREE)
+	cd $(RELEASE14_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u DB_DIR -u REPORT_DIR -u VARIANT_SETTINGS \
+	  -u UNIT_AREAS $(MAKE) gds eco1 eco2 spares eco3 > build.log 2>&1 || { tail -40 build.log; exit 1; }
+	cd $(RELEASE14_TREE) && $(PYTHON_EXE) scripts/signoff_inputs.py --check runs/release_1.4.sha256
+	touch $@
+
+# The core reset mend in metal alone on each of the two (flow/mend_ack.tcl): the ack flop's clear pin
+# taken off its tie onto the core reset, the two nets routed with every other wire held, and their
+# routes put into the layout
+.PHONY: spares eco3
 spares: $(ECO_DIR)/spares/final.gds
-$(ECO_DIR)/spares/route.odb: $(ECO_DIR)/eco2/final.odb flow/spares.tcl flow/spare_settings.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
-	@mkdir -p $(@D)/reports
-	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports SPARE_START=$< \
-	  $(PNR) -log $(@D)/spares.log flow/spares.tcl > /dev/null || { tail -40 $(@D)/spares.log; exit 1; }
-	@cat $(@D)/reports/spares_summary.txt
-
-# ECO 3, in metal alone on the spare-cell revision: the cones of ECO 3's synthesis on the spare kinds,
-# the spares taken and wired, the touched nets routed with every other wire held, and their routes
-# put into the edited layout
-.PHONY: eco3
 eco3: $(ECO_DIR)/eco3/final.gds
-$(ECO_DIR)/eco3/cones.json: $(ECO_DIR)/rev2/synth.v $(ECO_DIR)/rev3_spare/synth.v $(ECO_DIR)/spares/final.v scripts/eco_cones.py
-	@mkdir -p $(@D)
-	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --old $(ECO_DIR)/rev2/synth.v \
-	  --new $(ECO_DIR)/rev3_spare/synth.v --start $(ECO_DIR)/spares/final.v $(addprefix --kept ,$(ECO_KEPT)) \
-	  --prefix eco3 --scan-master sg13g2_sdfrbpq_1 --flop-master sg13g2_dfrbpq_1 \
-	  --expect-registers 6 --output $(@D)/cones.tcl --json $@.next > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
-	@tail -1 $(@D)/cones.log
-	mv -f $@.next $@
+define mend_stage
+$(ECO_DIR)/$(1)/edited.def: $(RELEASE14_TREE)/built flow/mend_ack.tcl $(BACKEND_SETTINGS)
+	@mkdir -p $$(@D)/reports
+	DB_DIR=$$(@D) STAGE_REPORT_DIR=$$(@D)/reports ECO=$(1) ECO_START=$(RELEASE14_ECO)/$(1)/final.odb \
+	  $$(PNR) -log $$(@D)/mend.log flow/mend_ack.tcl > /dev/null || { tail -40 $$(@D)/mend.log; exit 1; }
+	@cat $$(@D)/reports/$(1)_summary.txt
 
-# the grants rectified at each arbiter's reserved term rather than copied whole
-$(ECO_DIR)/eco3/edits.tcl: $(ECO_DIR)/eco3/cones.json $(ECO_DIR)/spares/final.v scripts/eco3_rectify.py scripts/eco_cones.py
-	PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco3_rectify.py $(addprefix --liberty ,$(ECO_LIBS)) --start $(ECO_DIR)/spares/final.v \
-	  --edits $< --output $@.next > $(@D)/edits.log 2>&1 || { tail -20 $(@D)/edits.log; exit 1; }
-	@cat $(@D)/edits.log
-	mv -f $@.next $@
-
-$(ECO_DIR)/eco3/edited.def: $(ECO_DIR)/eco3/edits.tcl $(ECO_DIR)/spares/final.odb flow/eco_metal.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS)
-	@mkdir -p $(@D)/reports
-	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports ECO=eco3 ECO_START=$(ECO_DIR)/spares/final.odb ECO_EDITS=$< \
-	  $(PNR) -log $(@D)/eco.log flow/eco_metal.tcl > /dev/null || { tail -40 $(@D)/eco.log; exit 1; }
-	@grep -v " on spare_" $(@D)/reports/eco3_summary.txt
-
-$(ECO_DIR)/eco3/rerouted.def: $(ECO_DIR)/eco3/edited.def flow/eco_metal_route.tcl scripts/def_rects.py scripts/def_nets_near.py
-	rm -f $(@D)/released.txt
-	$(PYTHON_EXE) scripts/def_rects.py $< --output $(@D)/edited_rects.txt
+$(ECO_DIR)/$(1)/rerouted.def: $(ECO_DIR)/$(1)/edited.def flow/eco_metal_route.tcl scripts/def_rects.py scripts/def_nets_near.py
+	rm -f $$(@D)/released.txt
+	$$(PYTHON_EXE) scripts/def_rects.py $$< --output $$(@D)/edited_rects.txt
 	for round in 1 2 3 4; do \
-	  DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports ECO=eco3 \
-	    $(PNR) -log $(@D)/route_$$round.log flow/eco_metal_route.tcl > /dev/null && break; \
-	  cat $(@D)/reports/eco3_route_summary.txt; \
-	  test $$round -lt 4 || { tail -20 $(@D)/route_$$round.log; exit 1; }; \
-	  $(PYTHON_EXE) scripts/def_nets_near.py --def $< --boxes $(@D)/markers.txt --skip $(@D)/touched.txt \
-	    --output $(@D)/near_$$round.txt && cat $(@D)/near_$$round.txt >> $(@D)/released.txt; \
+	  DB_DIR=$$(@D) STAGE_REPORT_DIR=$$(@D)/reports ECO=$(1) \
+	    $$(PNR) -log $$(@D)/route_$$$$round.log flow/eco_metal_route.tcl > /dev/null && break; \
+	  cat $$(@D)/reports/$(1)_route_summary.txt; \
+	  test $$$$round -lt 4 || { tail -20 $$(@D)/route_$$$$round.log; exit 1; }; \
+	  $$(PYTHON_EXE) scripts/def_nets_near.py --def $$< --boxes $$(@D)/markers.txt --skip $$(@D)/touched.txt \
+	    --output $$(@D)/near_$$$$round.txt && cat $$(@D)/near_$$$$round.txt >> $$(@D)/released.txt; \
 	done
-	@cat $(@D)/reports/eco3_route_summary.txt
-	@test -f $(@D)/released.txt && cat $(@D)/released.txt | sort -u > $(@D)/released_nets.txt || : > $(@D)/released_nets.txt
+	@cat $$(@D)/reports/$(1)_route_summary.txt
+	@test -f $$(@D)/released.txt && cat $$(@D)/released.txt | sort -u > $$(@D)/released_nets.txt || : > $$(@D)/released_nets.txt
 
-$(ECO_DIR)/eco3/spliced.def: $(ECO_DIR)/eco3/edited.def $(ECO_DIR)/eco3/rerouted.def scripts/def_splice.py
-	cat $(@D)/touched.txt $(@D)/released_nets.txt > $(@D)/spliced_nets.txt
-	$(PYTHON_EXE) scripts/def_splice.py --base $(ECO_DIR)/eco3/edited.def --routed $(ECO_DIR)/eco3/rerouted.def \
-	  --nets $(@D)/spliced_nets.txt --output $@.next
-	mv -f $@.next $@
+$(ECO_DIR)/$(1)/spliced.def: $(ECO_DIR)/$(1)/edited.def $(ECO_DIR)/$(1)/rerouted.def scripts/def_splice.py
+	cat $$(@D)/touched.txt $$(@D)/released_nets.txt > $$(@D)/spliced_nets.txt
+	$$(PYTHON_EXE) scripts/def_splice.py --base $(ECO_DIR)/$(1)/edited.def --routed $(ECO_DIR)/$(1)/rerouted.def \
+	  --nets $$(@D)/spliced_nets.txt --output $$@.next
+	mv -f $$@.next $$@
 
-$(ECO_DIR)/eco3/route.odb: $(ECO_DIR)/eco3/spliced.def flow/eco_metal_join.tcl
-	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports ECO=eco3 \
-	  $(PNR) -log $(@D)/join.log flow/eco_metal_join.tcl > /dev/null || { tail -40 $(@D)/join.log; exit 1; }
-	@cat $(@D)/reports/eco3_join_summary.txt
+$(ECO_DIR)/$(1)/route.odb: $(ECO_DIR)/$(1)/spliced.def flow/eco_metal_join.tcl
+	DB_DIR=$$(@D) STAGE_REPORT_DIR=$$(@D)/reports ECO=$(1) \
+	  $$(PNR) -log $$(@D)/join.log flow/eco_metal_join.tcl > /dev/null || { tail -40 $$(@D)/join.log; exit 1; }
+	@cat $$(@D)/reports/$(1)_join_summary.txt
+endef
+$(eval $(call mend_stage,spares))
+$(eval $(call mend_stage,eco3))
 
 $(ECO_DIR)/%/final.odb: $(ECO_DIR)/%/route.odb flow/finish.tcl
 	DB_DIR=$(@D) STAGE_REPORT_DIR=$(@D)/reports $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
