@@ -21,6 +21,10 @@ set kit_parasitics 1
 # taps' goal at 2.887 ns at the clock tree stage, 3.03 ns at the late 5% derate, over the insertion
 # limit of 3.0 ns; buf_16 taps bring the goal to 2.678 ns.
 set clock_tap_master sg13g2_buf_16
+# With them the pads left the palette tap 0.15 ns short of its target, and the late arrivals spread
+# by 0.717 ns over the 0.7 ns allowed (own clock check on sign-off's parasitics): the bank and
+# palette taps are sized to come nearest their targets from below.
+set trim_macro_taps_below 1
 
 # the own outline check holds the derivative to the base's width, the area goal and no band
 set outline_die_width 4026.72

@@ -499,6 +499,18 @@ if {$share_capture_path} {
   trim_macros
   detailed_placement
   estimate_parasitics -placement
+} elseif {$trim_macro_taps_below} {
+  # each bank and palette tap sized, with its nearest pad, to come nearest its target from below
+  # (measured before legalization, which moved them by 2 ps at most in the compact), since the pads
+  # leave it up to a step short and its SRAM pins are the earliest sinks that set the skew
+  foreach tap [lsort $macro_taps] {
+    set lead [expr {[string match *_palettes $tap] ? $palette_lead : $sram_lead}]
+    set target [expr {max([earliest [capture_pins $tap]] - $lead, $goal - $macro_skew_budget)}]
+    dict set targets $tap $target
+    dict set trims $tap [trim_tap $tap below $target 1]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 set pad_cells [concat {*}[dict values $pads]]
 set_dont_touch [concat [lmap inst $trunk_cells { $inst getName }] $pad_cells]

@@ -120,6 +120,8 @@ set palette_lead 0.3
 set capture_taps 0
 # a grade may trim the capture, bank and palette taps by sizing (flow/cts.tcl)
 set trim_taps 0
+# a derivative may size each bank and palette tap to come nearest its target from below (flow/cts.tcl)
+set trim_macro_taps_below 0
 # the taps are held in place, so they are sized no larger than they were made (sg13g2_buf_8)
 set trim_tap_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set trim_pad_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
