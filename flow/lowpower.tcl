@@ -10,8 +10,8 @@ set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_slew_limit 0.15
 
 # it stands in for the compact in a chip's spine, so its mean register arrival stays near the
-# compact's (2.747 ns, func, slow corner, on sign-off's parasitics)
-set clock_mean_reference 2.747
+# compact's (2.498 ns, func, slow corner, on sign-off's parasitics, run r28)
+set clock_mean_reference 2.498
 set clock_mean_tolerance 0.1
 # the smaller leaves leave the latest lane tap earlier than the compact's (2.678 ns at the clock tree
 # stage), so the taps are balanced to the compact's arrival
