@@ -5,7 +5,7 @@ set clock_y [expr {$core_lly + $corner_pin_offset}]
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$clock_y + 4.2}]] -force_to_die_boundary
 
-# A grade keeps the base's pins: every signal pin at its place in the base's abstract.
+# The frozen pins where the settings name them: every signal pin at its place in the base's abstract.
 if {$fixed_pins ne ""} {
   source $fixed_pins
 } else {

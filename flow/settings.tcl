@@ -141,15 +141,14 @@ set leaf_slew_limit 0
 set share_capture_path 0
 # a grade may set the flops on the banks' A_DOUT nets in front of their pins (flow/place.tcl)
 set capture_at_pins 0
-# a grade may place every signal pin from a file of place_pin commands (flow/pins.tcl)
-set fixed_pins ""
+# every signal pin from a file of place_pin commands (flow/pins.tcl): the base's pins as frozen,
+# from its abstract of release 1.0.1 (generated file; the grade takes the same). The pin placer, left
+# to itself, put 172 pins of the mended RTL's base elsewhere on their edges.
+set fixed_pins flow/grade_100mhz_pins.tcl
 
-# routing: global route may leave edges over the adjusted capacity alone, where the router states
-# that each still has free tracks, and detailed routing's markers then judge; any other overflow
-# stops the stage. In the frozen outline with the mended RTL, the base's placement leaves one Metal2
-# edge at the east end a track over its adjusted capacity, with free tracks on it (as the grade
-# and the low-power derivative have).
-set allow_overflow_with_free_tracks 1
+# routing: any overflow of global route stops the stage, unless a grade allows edges over the
+# adjusted capacity that still have free tracks
+set allow_overflow_with_free_tracks 0
 # a grade may buffer SRAM inputs whose slew at the kit's RC comes near the SRAMs' limit
 # (flow/macro_slew.tcl, after the route stage's rounds); 0 turns the round off
 set macro_slew_margin 0
