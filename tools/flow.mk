@@ -30,7 +30,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL := $(sort $(wildcard rtl/*.sv))
 ifeq ($(VARIANT),)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/load.tcl
+SETTINGS := flow/settings.tcl flow/load.tcl flow/grade_100mhz_pins.tcl
 VARIANT_SETTINGS :=
 else
 VARIANT_SETTINGS := $(firstword $(wildcard flow/grade_$(VARIANT).tcl flow/$(VARIANT).tcl))
