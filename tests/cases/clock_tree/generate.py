@@ -10,7 +10,7 @@ import sys
 
 UNITS = 1000
 CHAIN = 12
-LATE_CHAIN = 26
+LATE_CHAIN = 25
 
 
 def dbu(microns):
