@@ -84,14 +84,13 @@ $clear connect $best
 puts $summary [format "%s: %s/RESET_B from %s (%s) to %s of the core reset (root %s, driven by %s; %d nets in its tree), %.1f um from the nearest clear pin on it" \
   $eco [$flop getName] [$tie_net getName] [[$tie getInst] getName] [$best getName] [$root getName] \
   [[$root_driver getInst] getName] [llength $tree] [microns $best_distance]]
-# the flop's own tie cell is left with no load: its net goes, and the cell stays unconnected at its
-# output, as the spares' outputs are
+# the flop's own tie cell keeps its net, which is left with no load and no wire (a net with its
+# driver alone; the cell stays in the netlist, connected)
 set tie_loads [expr {[llength [$tie_net getITerms]] - 1}]
 set tie_name [$tie_net getName]
 if {$tie_loads == 0} {
   if {[$tie_net getWire] ne "NULL"} { odb::dbWire_destroy [$tie_net getWire] }
-  odb::dbNet_destroy $tie_net
-  puts $summary "$eco: $tie_name, now without a load, removed; [[$tie getInst] getName] stays unconnected at its output"
+  puts $summary "$eco: $tie_name keeps its driver [[$tie getInst] getName] alone, with no load and no wire"
 } else {
   puts $summary "$eco: loads left on $tie_name: $tie_loads"
 }
