@@ -69,9 +69,9 @@ time those few paths more tightly than the block's own sign-off.
 Revisions
 ---------
 
-Two revisions are delivered. The base is the signed-off layout (run r08). The ECO revision is the
-base with ECO 1 (slot reservation) and ECO 2 (saturation flag) made on its routed database, and
-was signed off on its own (run r10); ``make views-eco`` builds only its views into
+Two revisions are delivered. The base is the signed-off layout of the mended RTL (run r28). The
+ECO revision is the base with ECO 1 (slot reservation) and ECO 2 (saturation flag) made on its
+routed database, and is signed off on its own (run r28); ``make views-eco`` builds only its views into
 ``build/views_eco/`` with the same file names. Both revisions have the same outline, pins, pin
 order, macro places, power grid and clock tree, so the chip's floorplan, spine and TopMetal2
 grid serve either. Only the timing views and the netlist differ.
@@ -129,36 +129,39 @@ The low-power derivative (``pdc_slice_lowpower``) is the compact derivative's ou
 grid and port behaviour with the RTL's ``LOW_POWER`` parameter at 1: a pixel reads no palette
 whose output already shows its word, and each bank's address and data pin registers are clocked
 only for an access. ``make check-lef-lowpower`` compares its abstract with the compact's and allows
-no difference in outline or pins. It draws 44.33 mW on the workload at the typical corner (run
-r19) against the compact's 55.51 mW, so each supply rail carries about 36.9 mA at 1.2 V (46.3 mA
+no difference in outline or pins. It draws 43.95 mW on the workload at the typical corner (run
+r28) against the compact's 54.25 mW, so each supply rail carries about 36.6 mA at 1.2 V (45.2 mA
 for the compact); the feed points of the chip's TopMetal2 straps are the compact's (583 VDD and 530
 VSS). Its views are built by ``make views-lowpower`` into ``build/views_lowpower/``. What differs
 for integration from the compact is the power, the clock (section Clock), the scan chains (1,083 or
 1,084 flops on each core chain, against 1,083) and the timing views. Its netlist and routing are
 its own, and it has neither ECO.
 
-The spare-cell revision (``pdc_slice_spares``) is the ECO revision's layout with 475 spare cells
-and 150 tie cells added in free sites of its base layers, in 14 clusters along the lane channel,
-at both ends and at the ring node. Its function, ports, pins, abstract outline, macro places, grid
-and clock tree cells are the ECO revision's (the spare flops are 42 new sinks on existing leaves),
-and no existing instance moved. It is the revision to take for base masks that a later change can
-reach in metal alone. ``make views-spares`` builds its views into ``build/views_spares/``, with
+The spare-cell revision (``pdc_slice_spares``) is release 1.4's ECO revision layout with 475 spare
+cells and 150 tie cells added in free sites of its base layers, in 14 clusters along the lane
+channel, at both ends and at the ring node, and with the core reset mend made in metal alone: the
+ring bridge's ack flop takes its clear pin from its own tie cell, which stays unconnected at its
+output, onto the core reset. Its function is the ECO revision's; its ports, pins, abstract outline,
+macro places and grid are those of every full-outline implementation, and its base layers,
+netlist of cells and clock tree are release 1.4's (the spare flops are 42 sinks on leaves of that
+tree). It is the revision to take for base masks that a later change can reach in metal alone. ``make views-spares`` builds its views into ``build/views_spares/``, with
 ``pdc_slice_spare_cells.tsv``, which lists every spare and tie cell (instance, kind, place in um,
 orientation, cluster, state) for later metal changes.
 
-The ECO 3 revision (``pdc_slice_eco3``) is the spare-cell revision with ECO 3 made in metal alone:
+The ECO 3 revision (``pdc_slice_eco3``) is the spare-cell revision with ECO 3 made in metal alone
+(release 1.4's layout, with the same core reset mend):
 PRIORITY ``[9:8]`` (RESERVE) sets the sweep's reserved read slot to every fourth (reset, the ECO
 revision's behaviour), second or eighth, or none (interface document, section ECO 3 revision). Its
 base layers are the spare-cell revision's, so both share one set of base masks. Ring software that
 leaves PRIORITY ``[9:8]`` at 0 sees the ECO revision's behaviour; a revision with the field is told
 apart by writing 1 to RESERVE and reading it back. ``make views-eco3`` builds its views into
 ``build/views_eco3/``, whose spare-cell list marks the 131 spares that ECO 3 took; 344 stay free
-for later changes. It is signed off (run r24).
+for later changes. Both revisions are signed off (run r28).
 
 Placement and pins
 ------------------
 
-The die is 4,026.72 um by 2,706.48 um (run r08). The clock and core reset enter at the
+The die is 4,026.72 um by 2,706.48 um, the outline of the RTL freeze. The clock and core reset enter at the
 southwest corner beside the rasterizer. The increment link is on the west edge at the height of
 the central channel, the tile stream on the east edge at the same height, the ring on the north
 edge over the palettes, and the scan ports on the south edge east of the bank strips. Slices
@@ -167,196 +170,155 @@ abut on no edge, so the ring runs between neighbours over the chip's own routing
 Clock
 -----
 
-The core clock's tree reaches 8,676 clock pins from the block's clk pin, those of 8,664 registers
-and the 12 SRAMs. The ring clock has its own small tree at the northeast, which reaches 161
-registers. The table gives the arrival of the rising edge at the sinks, midway between the early
-and the late arrival, from the own clock check on the routed layout of run r08 with the
-parasitics that run extracted. The port registers (244 on clk, 71 on ring_clk) are those whose
-data input is fed from an input port, or whose output drives an output port, through logic.
-Both modes give the same arrivals.
+The core clock's tree reaches 8,676 clock pins from the block's clk pin in the base, those of 8,664
+registers and the 12 SRAMs. The ring clock has its own small tree at the northeast, which reaches
+161 registers. The tables give the arrival of the rising edge at the sinks from the own clock check
+on the routed layouts of run r28 with the parasitics that their sign-off runs extracted, at the
+targets' condition of 5% OCV: the late arrival takes the 1.05 derate and the early one the 0.95.
+Insertion is judged as the latest late arrival, and skew as the spread of the late arrivals and of
+the early ones; the latest late arrival less the earliest early one, a bound with no credit for the
+common path of the two sinks, is shown and not judged. The port registers (245 on clk, 71 on
+ring_clk) are those whose data input is fed from an input port, or whose output drives an output
+port, through logic. Both modes give the same arrivals.
 
-.. list-table:: Clock arrival at the sinks (ns)
+.. list-table:: Clock arrival at the sinks of the base with the 5% OCV derates (ns), func and shift alike
    :header-rows: 1
 
    * - clock
      - corner
-     - mode
-     - all sinks, earliest
-     - all sinks, mean
-     - all sinks, latest
-     - port registers, earliest
-     - port registers, mean
-     - port registers, latest
-     - registers without SRAMs, mean
+     - late, earliest
+     - late, mean
+     - late, latest
+     - late spread
+     - early spread
+     - port registers, late mean
+     - registers without SRAMs, mean midway
    * - clk
      - slow
-     - func
-     - 2.112
-     - 2.579
-     - 2.691
-     - 2.418
-     - 2.543
-     - 2.641
-     - 2.580
-   * - clk
-     - slow
-     - shift
-     - 2.112
-     - 2.579
-     - 2.691
-     - 2.418
-     - 2.543
-     - 2.641
-     - 2.580
+     - 2.108
+     - 2.653
+     - 2.797
+     - 0.690
+     - 0.624
+     - 2.608
+     - 2.527
    * - clk
      - typ
-     - func
-     - 1.318
-     - 1.660
-     - 1.780
-     - 1.557
-     - 1.643
-     - 1.708
-     - 1.661
-   * - clk
-     - typ
-     - shift
-     - 1.318
-     - 1.660
-     - 1.780
-     - 1.557
-     - 1.643
-     - 1.708
-     - 1.661
+     - 1.314
+     - 1.717
+     - 1.878
+     - 0.563
+     - 0.510
+     - 1.690
+     - 1.635
    * - clk
      - fast
-     - func
-     - 0.898
-     - 1.148
-     - 1.256
-     - 1.077
-     - 1.143
-     - 1.192
-     - 1.149
-   * - clk
-     - fast
-     - shift
-     - 0.898
-     - 1.148
-     - 1.256
-     - 1.077
-     - 1.143
-     - 1.192
-     - 1.149
+     - 0.895
+     - 1.189
+     - 1.339
+     - 0.444
+     - 0.401
+     - 1.177
+     - 1.132
    * - ring_clk
      - slow
-     - func
-     - 0.593
-     - 0.596
-     - 0.600
-     - 0.593
-     - 0.596
-     - 0.600
-     - 0.596
-   * - ring_clk
-     - slow
-     - shift
-     - 0.593
-     - 0.596
-     - 0.600
-     - 0.593
-     - 0.596
-     - 0.600
-     - 0.596
+     - 0.635
+     - 0.638
+     - 0.641
+     - 0.006
+     - 0.006
+     - 0.638
+     - 0.608
    * - ring_clk
      - typ
-     - func
-     - 0.375
-     - 0.378
-     - 0.382
-     - 0.375
-     - 0.378
-     - 0.382
-     - 0.378
-   * - ring_clk
-     - typ
-     - shift
-     - 0.375
-     - 0.378
-     - 0.382
-     - 0.375
-     - 0.378
-     - 0.382
-     - 0.378
+     - 0.403
+     - 0.406
+     - 0.408
+     - 0.004
+     - 0.004
+     - 0.405
+     - 0.386
    * - ring_clk
      - fast
-     - func
-     - 0.248
-     - 0.252
-     - 0.256
-     - 0.248
-     - 0.252
-     - 0.256
-     - 0.252
-   * - ring_clk
-     - fast
-     - shift
-     - 0.248
-     - 0.252
-     - 0.256
-     - 0.248
-     - 0.252
-     - 0.256
-     - 0.252
-
-The insertion delay of clk at the slow corner is within the specification's 3.0 ns, with a skew
-of 0.58 ns over every sink against the 0.7 ns allowed. The SRAM clock pins are the earliest sinks.
+     - 0.269
+     - 0.271
+     - 0.273
+     - 0.004
+     - 0.004
+     - 0.271
+     - 0.258
 
 The chip's spine must deliver clk to each slice's pin with the same latency for all four slices,
-and balance the neighbours against a block latency of 2.58 ns at the slow corner (1.66 ns at the
-typical corner, 1.15 ns at the fast corner). This is the mean arrival over the block's registers
-with the SRAMs left out, and the port budgets count from it: the constraints time every port
-against the register whose arrival is nearest that mean at every corner. The port registers
-arrive 0.04 ns earlier on average. The block's own timing of its ports already holds that
-offset, so the spine must not take it again. The SRAM clock pins and the inner registers do not
-talk to the neighbours, so neither the earliest nor the latest sink sets the spine. The ring's
-neighbours balance against ring_clk's mean in the same way (0.60 ns at the slow corner).
+and balance the neighbours against the mean arrival over the block's registers with the SRAMs
+left out, taken midway between early and late: 2.527 ns at the slow corner for the base (1.635 ns
+typical, 1.132 ns fast). The port budgets count from it: the constraints time every port against
+the register whose arrival is nearest that mean at every corner, and the block's own timing of its
+ports already holds the port registers' offset from it, so the spine must not take it again. The
+SRAM clock pins and the inner registers do not talk to the neighbours, so neither the earliest nor
+the latest sink sets the spine. The ring's neighbours balance against ring_clk's mean in the same
+way (0.608 ns at the slow corner).
 
-The 100 MHz grade has a clock tree of its own, built by the same scripts with the settings of its
-specification section: the banks lead the flops that capture their read data by 0.55 to 0.56 ns
-(0.3 ns in the base), and those flops hang off taps of their own. From the own clock check on the
-routed grade with the parasitics of its sign-off run (run r14), at the slow corner: earliest sink
-2.101 ns (a bank clock pin), mean over the registers without the SRAMs 2.674 ns, latest 2.754 ns,
-skew 0.653 ns; the 246 port registers arrive from 2.562 to 2.698 ns, mean 2.633 ns. At the typical
-corner the register mean is 1.723 ns and at the fast corner 1.189 ns. Both modes give the same
-arrivals. A chip that uses the grade balances its spine against 2.674 ns at the slow corner (1.723
-ns typical, 1.189 ns fast), 0.094 ns after the base's 2.580 ns; the port budgets count from that
-mean as in the base.
+Each implementation has its own register mean (second table), which a chip that uses it balances
+its spine against. The 100 MHz grade's banks lead the flops that capture their read data by about
+0.55 ns (0.3 ns in the base), and those flops hang off taps of their own. The compact and low-power
+derivatives have the base's trunk with buf_16 taps, their bank and palette taps sized to come
+nearest their targets; the low-power derivative's leaf buffers are sized down and its taps balanced
+to the compact's goal, and its own check holds its register mean within 0.1 ns of the compact's, so
+a chip built for the compact takes it without moving its spine. The ECO revision keeps the base's
+tree and adds flops to existing leaves; the spare-cell and ECO 3 revisions keep release 1.4's ECO
+revision tree, with the spare flops on its leaves.
 
-The compact derivative has the base's trunk and taps, built again with the kit's parasitics in
-the flow's estimates. From the own clock check on the routed derivative with the parasitics of
-its sign-off run (run r16), at the slow corner: earliest sink 2.253 ns, mean
-over the registers without the SRAMs 2.747 ns, latest 2.852 ns, skew 0.599 ns; the 245 port
-registers arrive from 2.601 to 2.821 ns, mean 2.670 ns. At the typical corner the register mean
-is 1.759 ns and at the fast corner 1.210 ns. Both modes give the same arrivals. A chip that uses
-the derivative balances its spine against 2.747 ns at the slow corner (1.759 ns typical, 1.210 ns
-fast), 0.167 ns after the base's 2.580 ns.
+.. list-table:: clk of each implementation at the slow corner with the 5% OCV derates (ns; own check, run r28)
+   :header-rows: 1
 
-The low-power derivative has the compact's trunk and taps, with the leaf buffers sized down and
-the taps balanced to the compact's latest arrival. From the own clock check on the routed
-derivative with the parasitics of its sign-off run (run r19), at the slow corner: earliest sink
-2.248 ns, mean over the registers without the SRAMs 2.724 ns, latest 2.864 ns, skew 0.616 ns; the
-246 port registers arrive from 2.623 to 2.774 ns, mean 2.695 ns. At the typical corner the register
-mean is 1.754 ns and at the fast corner 1.211 ns. Both modes give the same arrivals. The register
-mean is 0.023 ns before the compact's, within the 0.1 ns that its own clock check allows, so a chip
-built for the compact takes the derivative without moving its spine; one built for it alone
-balances against 2.724 ns at the slow corner (1.754 ns typical, 1.211 ns fast).
-
-The ECO revision keeps the clock tree and adds twelve flops to existing leaves. Its mean arrival
-over the registers at the slow corner is 2.600 ns (sign-off, run r10), 0.02 ns after the base's,
-with the latest sink at 2.718 ns and a skew of 0.597 ns over every sink (own check, run r10). A
-chip that uses the ECO revision balances its spine against 2.600 ns at the slow corner instead
-(1.674 ns typical, 1.158 ns fast).
+   * - implementation
+     - latest late arrival (at most 3.0)
+     - late spread (at most 0.7)
+     - early spread (at most 0.7)
+     - latest late less earliest early (not judged)
+     - register mean, slow / typical / fast
+   * - base
+     - 2.797
+     - 0.690
+     - 0.624
+     - 0.891
+     - 2.527 / 1.635 / 1.132
+   * - ECO revision
+     - 2.801
+     - 0.693
+     - 0.627
+     - 0.893
+     - 2.531 / 1.637 / 1.134
+   * - 100 MHz grade
+     - 2.974
+     - 0.698
+     - 0.632
+     - 0.915
+     - 2.718 / 1.753 / 1.213
+   * - compact derivative
+     - 2.760
+     - 0.649
+     - 0.587
+     - 0.850
+     - 2.498 / 1.611 / 1.114
+   * - low-power derivative
+     - 2.799
+     - 0.497
+     - 0.449
+     - 0.716
+     - 2.531 / 1.624 / 1.119
+   * - spare-cell revision
+     - 2.858
+     - 0.632
+     - 0.572
+     - 0.844
+     - 2.601 / 1.675 / 1.158
+   * - ECO 3 revision
+     - 2.858
+     - 0.631
+     - 0.571
+     - 0.843
+     - 2.601 / 1.675 / 1.158
 
 Ports
 -----
@@ -382,7 +344,7 @@ The block's supply pins are its TopMetal1 straps: 2.2 um wide, vertical, 75.6 um
 TopMetal2 straps must run east to west across them, at most 151.2 um apart for each net (VDD and
 VSS alternating), and connect with vias at every crossing. The sign-off run feeds each net only
 at those crossings (``make feeds`` writes the points from the abstract), which is how its static
-drop is judged (run r08: 0.138% at 54.3 mW). The block is flat, so the 3% limit is not shared out inside it; at the
+drop is judged (run r28, base: 0.072% at 54.45 mW). The block is flat, so the 3% limit is not shared out inside it; at the
 chip, the drop of the TopMetal2 grid adds to it.
 
 Test
@@ -398,125 +360,121 @@ the four flags of its palette word reuse. The SRAMs are not on the chains and ha
 Release files
 -------------
 
-The sha256 of every view, as ``make views`` writes them into each folder's ``SHA256SUMS``. Those of
-the base and the ECO revision are release 1.0.1's (run r12, a clean checkout of 0e8924c); those of
-the grade are release 1.1's, from the views of the layout that run r14 signed off (byte for byte
-the same DEF, netlist and GDS); those of the compact derivative are release 1.2's (run r17, a
-clean checkout of e84a8a0, whose ``make signoff`` also rebuilt the other three views with these
-hashes); those of the low-power derivative are release 1.3's (run r20, a clean checkout of a14a664,
-whose ``make signoff`` rebuilt the other four views with these hashes, and byte for byte the views
-of run r19's layout). Two builds of the views from one database give the same files.
+The sha256 of every view of release 1.5, as ``make views`` writes them into each folder's
+``SHA256SUMS``, from the layouts that run r28 signed off (the views check of each shows its DEF,
+netlist and GDS byte for byte the files that its sign-off configuration names). Two builds of the
+views from one database give the same files.
 
 Base (``build/views``)::
 
-  897770d506c54fbc0b8e6fb966c89a380a36f4a2fec1813b6ce30c1cedd38f80  pdc_slice.def
-  cac6998ad2584580e9f7266d5996eeab0e8dae7f08d4f0a5083fec1c4c7e1bbb  pdc_slice.gds
-  a7f568ada2e6bea4be2fe9a87436ce7b33f0f11fe9039e64d9b798db35a2cc38  pdc_slice.lef
-  1e090304cc6a15c5c34559abdd7942f1dcca475035c402fd2a2aeea984be3781  pdc_slice.sdc
-  735b0748c00a053d9fbdf9692e111349b0498c919330b8450c87fbee11a686de  pdc_slice.v
-  16bd17dc64524746578f51351bac4d040fa031af51b3e763c034862a28061e04  pdc_slice_fast.lib
-  36c9deae15f68a929a41ad577760eb1b5326f0a16d13d715ac9fd2990f3ad158  pdc_slice_fast.spef
-  55ad71818da68edd0f9f64b7254c0a3f24e9134c2eb9c1a0f220a790e8f72de9  pdc_slice_func_model.sdc
-  c8a0d1e8a3869a381102deb4d486f4da80637fbf732e3042109ae2dccd5b12a7  pdc_slice_shift.sdc
-  e0e4268d81b9acfcb9af9a38d20730eaa52fc853fce04d7cf737be67269ad17f  pdc_slice_slow.lib
-  f14dc1032193b709b2d5e25b696dd5a36203b3fdc25618aa26fdb650994f99ec  pdc_slice_slow.spef
-  6ac7cb26911ce0d0cfcf54aa6a0e0781912114cb1421e62440d6cde1aa15909d  pdc_slice_typ.lib
-  918f5466e40f2f018df9b62709fb2cd92740a7e311458637520b652711a7f131  pdc_slice_typ.spef
+  94929c6d3384777224b69f9c2323548096a9d9d2ef0de2f624e7991ce5f2ac54  pdc_slice.def
+  5686f5ae78f81fc69547dbc35e86b9b14773fe15a3ed07a847b3ef1fe67201a1  pdc_slice.gds
+  9b3493e44bd505e09e99afe86619f3773066c712f05fd037be52d87a1364db81  pdc_slice.lef
+  3ee83c4c4b3627681a182eb91086295b216194b7bcf9bdf31520d70ba3ecea45  pdc_slice.sdc
+  079fc7088e7589ccf579067657b5d4324a08cea984065a9b280ef837ce742c45  pdc_slice.v
+  595f6abbb8e7c5513a9c80a1ac44e1b08d6d4241cab66c4da4f76594ac81707e  pdc_slice_fast.lib
+  36e8c40a1c84616e83ae3774e21d49ffa794bbff37fa38ed841df9be9a5e60ee  pdc_slice_fast.spef
+  1bacee291fac2d80d8e927174c5f5662d5a3ae1e4e3852e36e33abc4dd897796  pdc_slice_func_model.sdc
+  a58e18623eff91b2e9daecfa4b1a0cc573d3342c69098f8c6c16a6a3c53dc118  pdc_slice_shift.sdc
+  38d91f04c87b1ab646905b5fe8a11769f6801a79c52d81279f4117cd937344f1  pdc_slice_slow.lib
+  1dee2d0537e424a6c2e13033edc5df9287a1992f64efbb4138b6d6a336b83a36  pdc_slice_slow.spef
+  f7eb8169d0a43bccf78567347fbebb05b2c4f16dec2cb48c49cd12b108292808  pdc_slice_typ.lib
+  da474d258f99252c1204b0b908a64182811e931f1103c50c9040c4d2fb7a10cc  pdc_slice_typ.spef
 
 ECO revision (``build/views_eco``)::
 
-  6c584978bbbe776e7b618f731a6e485e50cef9bec4c572c5ec39f5af8098c354  pdc_slice.def
-  86e971efb0b6fbb597ce4ed0136ae05e1c271b2c6aed5dbf13ed2b30fb81e357  pdc_slice.gds
-  174f0c6059459b85063050d8d5a01807b7e1de830ee6c87ad0291c1fde0af277  pdc_slice.lef
-  1e090304cc6a15c5c34559abdd7942f1dcca475035c402fd2a2aeea984be3781  pdc_slice.sdc
-  e64658eeb35c6d06419244fdb48f6481398f38bbc8d335a40d69b637f3e04822  pdc_slice.v
-  797f45cc2e45c4f10fbbffd2b9ccb0e9eaac9210717aac61ae2667ace7154dbc  pdc_slice_fast.lib
-  5f0546307113c357cd60433b2fc3ae562656da95e63c7eba5f64784df1ea43e5  pdc_slice_fast.spef
-  55ad71818da68edd0f9f64b7254c0a3f24e9134c2eb9c1a0f220a790e8f72de9  pdc_slice_func_model.sdc
-  c8a0d1e8a3869a381102deb4d486f4da80637fbf732e3042109ae2dccd5b12a7  pdc_slice_shift.sdc
-  d1b696f28c6fe3ee5d576956d9f8915b243f4d5ad90ef143d88406161dab8bbe  pdc_slice_slow.lib
-  fd5c5c1412e70bf66a989f12b1e6e0388289a49c68cbcc9fa698c64591661f70  pdc_slice_slow.spef
-  48dda8e3d22e7eb049fd4a64265e5440e530ea7f3424c9b14a580715759a4d7e  pdc_slice_typ.lib
-  cd950e0354f8752e154c8ca0f12024f01199219d7466459ddde59305209e6744  pdc_slice_typ.spef
+  8a0580d4eb658b662e6270ef4499704d39af7b65a393fe64297b0033ed904cf6  pdc_slice.def
+  1e8939fa4bb13b92679ebea993cdf672116045a83bb4181acddcf01c50f5f49e  pdc_slice.gds
+  0097716ff2b10feaf81b9441e116a8f9fda5594225229a2aa2d71d913528c5b8  pdc_slice.lef
+  1c10fe17805194b3f0ff1bbbc1f91c07b49253cace5b5cd97b414165766dd6b9  pdc_slice.sdc
+  6b010b0c65fbed349a4526065f5e34114495eee2633e8ad292916ed30872e625  pdc_slice.v
+  e222380f11826d12263557a1e26cc3fb12220ba15d5742c29ba2858992bdf330  pdc_slice_fast.lib
+  6a092eeecd783deea8fd1fc21f24ac23f7c4dcf39e00dfe06418277950f2d224  pdc_slice_fast.spef
+  11c6aa0edfb4d634da3fc69cfce05bff16e7051d9804f7e6a78731bcf8e9b4b0  pdc_slice_func_model.sdc
+  5686e59676611f10d0120ccfdd6460c8fbe91f82f085e0ca5b1ef8b26082f492  pdc_slice_shift.sdc
+  509527e95484efe21abe6b49f88e0191046bfaf73e667e209e696ed854645883  pdc_slice_slow.lib
+  4826d71b6804f6feadae3daef1b73191d9b80412c988d12359c249a2e6fb86d5  pdc_slice_slow.spef
+  ab70d993f7c88870b5c678d112335601c155dd1e76b95069506dfaed0e315991  pdc_slice_typ.lib
+  e8421fa311748d2aa8196f87efdac15473e62b05e9dbe63b62ba360c9b21b0ba  pdc_slice_typ.spef
 
 100 MHz grade (``build/views_100mhz``)::
 
-  e8c65069799f67312d370eb9aed9093d86a6c4bcfa67932f598ee451965f3ce7  pdc_slice.def
-  f46814e1911a2fd6021b9711eb11f3253bc6371296c3e0338ee352859aa36710  pdc_slice.gds
-  f1f12274c4d0d4796a01536faf121b5c18381aab6368e8846ce50254b2333a03  pdc_slice.lef
-  2635b12e4209cf03b51a4c3f6975c62bc5ae256f26c8f9fb57d62327f63111b6  pdc_slice.sdc
-  f2a5a3497521f7ca52e7015088c48b2c7a0edb4d606ba37cc6b8b732d48ae8d9  pdc_slice.v
-  dccc45751fd4f0692eb37ebda94ec3a247a28a20244fb371515f4b568e8f05ac  pdc_slice_fast.lib
-  0dff4ba0ce000705ad1d31373e118a0acbae5125a19acba3ff52ec6c52e39928  pdc_slice_fast.spef
-  53b35c04a009df417d4bcda6a88c676734844de14385db3ea596cb2351c64c46  pdc_slice_func_model.sdc
-  32ee32375aaf337cd6861ad7f292d219c394350f6f8a5ea14a3ec05f9c4583a6  pdc_slice_shift.sdc
-  6bd42e683b3b8dece82aa3a20489cdd1b607ea3517292034acae690d58ae4c19  pdc_slice_slow.lib
-  4fb5f9012b62c4e9396bd9743894ae6b2a60e501506d45f98b6a7a9e534577af  pdc_slice_slow.spef
-  808ed48a254990a8044bb8af383dfca89e185df07aeab80928abf9885fb638d5  pdc_slice_typ.lib
-  d669c173faece5db6ff5a85e18d2b462855f048bf3214f1fd3d6b22f1953edd6  pdc_slice_typ.spef
+  f0925ebf6170b8b0b71d6ff88eba55154c23b9c5a040f37f6f641321e46fbe5b  pdc_slice.def
+  18dc8c59decf30e626623bda73ebeef6f0d95074ec6785a2730fb040b85aa7ae  pdc_slice.gds
+  718628081c8d640583d9128f5908b8983a0eb486d27ca9c84826a905458cb498  pdc_slice.lef
+  5f2642cc99e5b7333701a52979b3df5c673139c87cf893912d31bdd5b238a519  pdc_slice.sdc
+  cf1cd22182d91602b55fd9011af91781686f2f88eaf9b062eba5cd4fa935f117  pdc_slice.v
+  0b647ebcad31b676c901b805bddcf46ba2f97e5c453f121425be5380f2a8a4b4  pdc_slice_fast.lib
+  7d7015574bb3d89faa65a572b99f1c8f594a154eb97f7cbe48257c1818bf631f  pdc_slice_fast.spef
+  cf0de18b05f3b3862304966a7647579d586645702254810a21a8d73c8d2d666a  pdc_slice_func_model.sdc
+  168763f92e6855367f05bb1db9c353b1b8c503e19488dbdb2f6920b9475165cc  pdc_slice_shift.sdc
+  01f31910a89e1a40405118856a0bcc646c303b4895be511dd330b2ba4699cade  pdc_slice_slow.lib
+  a694f8212aa50d47e459bcfe413d9a71dd631f738d27afa0a85782f11f86abea  pdc_slice_slow.spef
+  49f58cf1f9130eed70c1f59152024c4d53a41972d67fa0ebf0c96f2c69e092f0  pdc_slice_typ.lib
+  43faac8632c78911e9b0e52d444e31a54bf2d3b0c82ac0cdbde0ff1f8bec813b  pdc_slice_typ.spef
 
 Compact derivative (``build/views_compact``)::
 
-  b5e5b830b8ab7d47f7445bff555c5adde6fe11156aff5f9d18874d69273d53e7  pdc_slice.def
-  90779a3310a98edd26043f998ce6f323f0fa76f775b7e3603a8cdb30d0ea77ab  pdc_slice.gds
-  7ab975b5ff896a16cfbc2ef0b7677a6ff3e964dfc868c131f3634a4d9743b763  pdc_slice.lef
-  749c66e36365a5e8be435d88aae96d4db4c7fcc0190ebd4def81d44392301f2f  pdc_slice.sdc
-  1c5d77234ebb2c69c1a4e0d9e865bbd19cd0765fd97d91365acd92c0bc8aebd4  pdc_slice.v
-  44204bbe43b8814f1c64a2082c0a2fbb5ea5cf071d88145cb2490f59a7ae8294  pdc_slice_fast.lib
-  ac407f3f393645ac99540c3209555be955ad01a4a742e703c0f6da3ea55088b2  pdc_slice_fast.spef
-  2fec65737f2c06cfefab9d4b2a7086a95f5787a190044f67db604d3bd84357cd  pdc_slice_func_model.sdc
-  df4716d06d1c07d6c833f04a5cb27b7b1bb15342ad8b18a8ca709edf6fb81286  pdc_slice_shift.sdc
-  a7c6e34024c76b8c7cb536bf4a33db8baf9633b01762845be1cd7f14f0185dd0  pdc_slice_slow.lib
-  110c1fc296ab9637d9dbd540f833f800ba06b54bcc833af3eba1aa1d7f4e424e  pdc_slice_slow.spef
-  752766a12e7444ace51a5d7ac5b61706d9b7e4c45b460a209e7f5f79530037bd  pdc_slice_typ.lib
-  6e653535439251abae0c000e0fbc8b29978e2addf8dc3b0514aaf4eecbd15197  pdc_slice_typ.spef
+  57f7daa4fdb8344466e0a03e06504d6eed54b09e57b6acf03e3cdb7245f16a15  pdc_slice.def
+  37688cb6ddad4888a7f32372155f5da6c4afba8ed0cb85799208b5af9b6b2837  pdc_slice.gds
+  c0d9c8641f6e972144dd8461e666e18602ddb1ac12460fb010b1ba0c8cbc2dff  pdc_slice.lef
+  3174733d7be20c8e30770bb420032b15351b66bebbc93106aa48534d51366f5b  pdc_slice.sdc
+  c10b41df3e2d1ce2833253977dd909e9a76a2711decad56cabc216a867d03de6  pdc_slice.v
+  4724a8ae8abe83747c10abc448ffe69f5b9f9d64438a44fe4010924bbff13cd6  pdc_slice_fast.lib
+  a493f7ed61b30cf0da7b611ded74abc555009ca9de5ffda19c6db226ecd0ea4c  pdc_slice_fast.spef
+  8a5e8cb69d8057a027523e0985de6a8bf86acb9cea80e1a562c3acf4edd17cb6  pdc_slice_func_model.sdc
+  cae2a3cdf036950ba6fd79abc13b107880aea3775c8039e8120f923365b99134  pdc_slice_shift.sdc
+  ffe36dd14c9d0813b15be13aa6da2b5cb3b82e82d0840126f0cb87788c877966  pdc_slice_slow.lib
+  bb37fc2ea90f74e70ba8e1cacf82b9e9a2376bddd2db52d6f1a9b8987d637888  pdc_slice_slow.spef
+  13acdb16a1af76367a52c7b24961582ce35e65f317980f20556d6fad323f1dc0  pdc_slice_typ.lib
+  90ce9a3609c131053028a62465a004939a60887d47c7224779bd817319832eaa  pdc_slice_typ.spef
 
 Low-power derivative (``build/views_lowpower``)::
 
-  19ff23283123abb19f9571b2ba322cfaf96248cb136024778b99efd97b342dfd  pdc_slice.def
-  e7909d9ed8ef066dd0c614e8dff10473db2c337065d60cb4cfd58d15f0bc2fc2  pdc_slice.gds
-  8d628bba0fba41698c023ffcfaaf0031a36916638a31325a20b783f1e5ec01e2  pdc_slice.lef
-  e271da928e8e2da49dc03cfdf5d53c087f0fb1b387895707903cc5cbc9e4eaf5  pdc_slice.sdc
-  3c9961fd9e61f79bf13d6ab09b94614abf8ddbce0df8ae2bc26ccd6e1f915980  pdc_slice.v
-  0a5dffaf7a2274ed8922d9e8eb83cb4df43b8e193dd1a5a27c9505dc4ad9467e  pdc_slice_fast.lib
-  ef77e94a66a25da1488814dfd4b9573c5953fe459c0efa39373917d4ed5f350e  pdc_slice_fast.spef
-  ac2a17549145e2a6b13ed72a65bc174c28fff88c9f82fcbae1109d9ce2bd5d39  pdc_slice_func_model.sdc
-  c900a93dcd178a7aaada16768013602782d73f230cf8acbcf0a1f54f004e5e04  pdc_slice_shift.sdc
-  6684fd0735def4381c17766d2e13bdb69f3a433721c63cc40885524598c559d5  pdc_slice_slow.lib
-  4ce0ff75d10b2ca0785e9595400d7da09783068e1ccdc444948f9d07da52d2a5  pdc_slice_slow.spef
-  8ab327b49dc5b740964508146f850c9d4d4beae22041f4cfdd8c1f3dc49091a3  pdc_slice_typ.lib
-  9068e732c291e4baa065bc26682267d14112395cd86ab7dc964a3196cc7e2d0c  pdc_slice_typ.spef
+  268ddf32491ffba9dae183ddc2b45c7ce25d6227c8ed374b6e12f96fb9844210  pdc_slice.def
+  07d90436f17731d89f0cf94756de8e3096e095d2b4932646a810ec2104e0fe44  pdc_slice.gds
+  89ffa268c70643fbd36d1781140109577a4999ea42ee1942a92d30619f81a6f1  pdc_slice.lef
+  1b2664dea6a3c0e4508bad008b0b3b098da8f54d747856d3a39803fa82ea7a68  pdc_slice.sdc
+  c134167907afae67fa02f59774c071b8bf11cf5b8b693539685f7ce98d60e853  pdc_slice.v
+  a8414dc923cffd5fd1673f5f3ef57f1f72622f5776642d96d519c1659c4d2913  pdc_slice_fast.lib
+  295e76f41550d4d51cd0f2d0dcf2acc5df646d4e5799fde19ae30ccf8f5acebf  pdc_slice_fast.spef
+  e36d65906afb8f8581ea1676741dc8e24b99fd1a3f9ec7cfcce5fe2d2ea09381  pdc_slice_func_model.sdc
+  4821f50ff798f288e8fec9b35344765b68c63b621d4831d80939346c73f06a05  pdc_slice_shift.sdc
+  a722fc4249183fe48ff71833e84c17dfd0d9edabc10d11821a07cb4b50d7960f  pdc_slice_slow.lib
+  95ea8180c723fb729509857a809bb8963beb76608ae9178375678dc796875b24  pdc_slice_slow.spef
+  a6df5a33b0c57156d5308503947b96640a9c8f7bb6d7aa69c11e9c80f02b5c97  pdc_slice_typ.lib
+  e0ba5c7792bd0bcc9a73691bf742f6f74d7fd0fe27ee49f646f4619311a4e604  pdc_slice_typ.spef
 
-Spare-cell revision (``build/views_spares``), release 1.4, from run r22's layout::
+Spare-cell revision (``build/views_spares``)::
 
-  8f3c0f63e3d522e3a232dc04a1f1faff22d8d0f38b8392c79ea05f414e3f04eb  pdc_slice.def
-  14d67ca8738c8669a87d61ce834649dadbac978ab7e9138bb54704c17511dbf8  pdc_slice.gds
-  b0694467b89894a6b2e7a59b490bb09df52ba0944d4491599061d73ae21c0649  pdc_slice.lef
+  3ebde86ae3ccbdf7900f9661659f24f04113f0b5ce79fddedec6cd7b3cce4564  pdc_slice.def
+  061db1b8e8ce2e35957b5a663d159c5344e29ed905371cf1f541c76cf44106ac  pdc_slice.gds
+  2024419e62388c6e3024b72da5a1b80946913308c0b540a11b3de8870bbba9fd  pdc_slice.lef
   0de05ff0355a0f8c2b70e24d9bda1461da5d6238aa2408079df7e930c72343e2  pdc_slice.sdc
-  db47fcd0586e86e94fb707f402e951c6f4f30a7cf9c8ae8faa0b2023791dc28a  pdc_slice.v
-  d18e955eb5d74e7fd74772828ef4ddc1cbe973c58e5d3ca491cc48bb2865c90e  pdc_slice_fast.lib
-  a0ba75474c18669b2462f45cb3e657ceb7a5ff5c9dd6599977f8ba09f0e1de17  pdc_slice_fast.spef
+  c38b7964bc979758597b8d8af58faaf8df9dc5cfff338144a3b6f9e4d486a381  pdc_slice.v
+  f3d0dabcf10f9c04eedc30190cef1654828cecff3ef255005e51aed0fabc2f94  pdc_slice_fast.lib
+  36b1ea3dec920d616207d08c115840ed70df8f6258b308fe494b4cf8a0de21c1  pdc_slice_fast.spef
   6af8fdc62c3f069aa4c9b77566b036aa82e32a7d5e22506502627708a65b8643  pdc_slice_func_model.sdc
   bfc8a91de300de2a2565ee1964fd577058e5eb19b56fdb63bfd1e7c9eba0c3ab  pdc_slice_shift.sdc
-  db088e65ff39653028ec70ae820ebca176b18bee4da32b401d607daa7def35a5  pdc_slice_slow.lib
-  5b830f96ef6125faa36517d14ebffa0d9bca5ebf63ec2564d6b772a6eccb192c  pdc_slice_slow.spef
+  49397edbc15fabd0791d3bcf381517848290cef7c4745db442495d3f88299c40  pdc_slice_slow.lib
+  f8e28e1e2970cea448712cea495af8e86117506f93d69d20d6be50da7a5a556f  pdc_slice_slow.spef
   706e726d4e87ccdb64154c62f504847e9d16ef0236a8b7f6fe76a0c0b6d7c826  pdc_slice_spare_cells.tsv
-  ee4fe1e9268d0f976cb54e505dbb1e0498f0e14bf7e0bbe29cdbf6a1b747cdb6  pdc_slice_typ.lib
-  e4915a16bd2e8db8ee748649d6045741d4606fa910a66adfd0a17babd83549c6  pdc_slice_typ.spef
+  9a3f737421a0dd575ec9e513f7403e259e61a74d1b76808ba9a5c854172661eb  pdc_slice_typ.lib
+  5afeec600b1dfc984f8f9c9c057b63fdfffd401e5818c9be91610a506919ac72  pdc_slice_typ.spef
 
-ECO 3 revision (``build/views_eco3``), release 1.4, from run r24's layout::
+ECO 3 revision (``build/views_eco3``)::
 
-  df06ec12104757c91f4c820b701a08c35a1ac9528148649866ff6d0a5db29c73  pdc_slice.def
-  7e73f17513b82f1c0c5683bb11c351229578f75319f7c7153150f6bcc9004778  pdc_slice.gds
+  c7b6495e5c328fac6125a82fbd790163053398bda96387e465a6fd42b1c49c94  pdc_slice.def
+  b2762b9109b3232970e129e88cbb1fe04f4e46f4ee5a300365bfd6f54c365e67  pdc_slice.gds
   2024419e62388c6e3024b72da5a1b80946913308c0b540a11b3de8870bbba9fd  pdc_slice.lef
   f7b8ccba326451377622b770647fa806a0428fed893ebbf9f915cac7f36b76f6  pdc_slice.sdc
-  42196d4f750dd0572decbfa162f22ab48d9ed10306fd90afa1cc66e8be77ffa7  pdc_slice.v
-  691909736ead926d30d83f655ab5bf8d34ac279fc0270abdad4dc3704318ee5f  pdc_slice_fast.lib
-  25558ac491fc324e76d71892ac75db6f9a6068e5589b58538810536814037deb  pdc_slice_fast.spef
+  edfa11770aa75d5509901447820b862f0532facbfeb4a5090d3953e908086c67  pdc_slice.v
+  5ee620c5ef5411b5dd54840b1951eadfbc745074dde5415ba0497081288d0b9f  pdc_slice_fast.lib
+  db507139b29a92270255d070fa61102121b1adf53649b97f76aae867d655fc89  pdc_slice_fast.spef
   77ec7ab8707c8f37e6c569c280b6d4dff1e548ecbbbf99f83dc2d39c92702291  pdc_slice_func_model.sdc
   9fca404ca701bffcd9902d699157f850169cce3da51c7570f9b1166a107c79f4  pdc_slice_shift.sdc
-  b6a0d0e7cbf1fd2e9ad27065f87020b2d7db9165481d2f9856f9c1b38823b4e8  pdc_slice_slow.lib
-  b3d87095a20e013e244677dcbb2ed16d04427c64f061ac06e16c9f6a5b460c6c  pdc_slice_slow.spef
+  5033ac9b0a6f83d24914b3579db9d08309c10eef0a29ce245d7ecf27b0d67d9e  pdc_slice_slow.lib
+  bec2ba8b4eff8d7770ead1dda363266bf54df9ae511b77437bd71290dc58dce0  pdc_slice_slow.spef
   76233b5608012b9bf19eab078b5fcc63d9aff57df7c54443ef73eb823d24e83c  pdc_slice_spare_cells.tsv
-  e6062f5a6cbb049a114fb9a3c912ea4a8b879afeb111dfb6b7c8b51daf3ffed8  pdc_slice_typ.lib
-  0e8878171185d9821ad4f55498743152de89f3f5a770290274f5e8ec1f71e3eb  pdc_slice_typ.spef
+  f9d764110683dbfe80fd7b63ac62c38e743d57c377afac06001b3663b898ce3c  pdc_slice_typ.lib
+  801b1b982beb4d8c970adbbaf2967da2db636395a1872e1fa67688901c85ffcc  pdc_slice_typ.spef

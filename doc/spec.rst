@@ -742,7 +742,9 @@ clock pins directly. ``ring_clk`` has its own tree. Taps nearer the root are
 held back by buffers until they match the latest lane tap, and each SRAM tap
 arrives 0.3 ns ahead of its earliest capture flop. Insertion delay is at most
 3.0 ns, to match the neighbors on the chip's clock spine, and skew is within
-0.7 ns at the slow corner, SRAM clock pins included.
+0.7 ns at the slow corner with the 5% OCV derates, SRAM clock pins included:
+the project's clock check judges the latest late arrival against 3.0 ns and
+the spread of the late arrivals, and of the early ones, against 0.7 ns.
 
 The insertion delay and skew of the routed base at every corner and mode,
 measured by the project's clock check, are given in the integration notes
@@ -1841,10 +1843,13 @@ the channel, east along the channel with a node under each channel's bank clock 
 the east end, with the base's fifteen taps. The east end's northern tap serves the units that the
 base had in the band, now between the channel and the north edge. The tree's estimates now use
 the kit's cut resistances and the slow corner's 1.12 times capacitance (below), so the flow's
-insertion delay is 0.27 ns above the base's at the clock-tree stage (2.921 ns against 2.647 ns in
-the flow's own reports) and the margin to the 3.0 ns limit is thin. The own clock check on
-sign-off's parasitics decides; if it finds more than 3.0 ns, the trunk's buffers are sized up
-before any tap is touched. Like the grade, the derivative has a clock figure of its own, and the
+insertion delay with the base's buf_8 taps came 0.32 ns above the base's at the clock-tree stage
+(2.887 ns, 3.03 ns at the late derate, against the base's 2.57 ns in the flow's own reports), set
+by the east tap, whose 1,938 sinks sit mostly behind clock gates. The compact's taps are therefore
+buf_16, which brings the taps' goal to 2.678 ns at the clock-tree stage, and each bank and palette
+tap is sized, with its nearest pad, to come nearest its target from below, since the pads left the
+palette tap 0.15 ns short and the SRAM pins are the earliest sinks. The own clock check on sign-off's
+parasitics decides. Like the grade, the derivative has a clock figure of its own, and the
 integration notes give the mean arrival that the chip's spine balances against in a chip that uses
 it.
 
@@ -2174,11 +2179,11 @@ behind the gate are not in view of that test, and the SRAM taps drive their macr
 leaf buffer, so their lead over the capture registers is the compact's. The insertion delay is thus not raised by the step,
 and the early leaves come later, which the taps' pads would otherwise have had to supply.
 
-The taps are then balanced as in the compact, but to the compact's latest arrival (2.92 ns at the
-clock-tree stage) where the latest lane tap comes earlier, so that the derivative's mean register
+The taps are buf_16 and are then balanced as in the compact, but to the compact's latest arrival
+(2.678 ns at the clock-tree stage) where the latest lane tap comes earlier, so that the derivative's mean register
 arrival stays where the chip's spine expects the compact's. The own clock check holds the mean
 register arrival of ``clk`` (func mode, slow corner, sign-off's parasitics) within 0.1 ns of the
-compact's 2.747 ns, besides the limits of 3.0 ns and 0.7 ns; a kept case with another reference
+compact's 2.498 ns (run r28), besides the limits of 3.0 ns and 0.7 ns; a kept case with another reference
 must fail it. The gated bank pin registers add sixteen gates in front of about 600 registers, whose
 branches the tree builder balances with the rest of their tap.
 

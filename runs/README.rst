@@ -302,8 +302,18 @@ derates and the specification's uncertainty.
      -
      - DRC clean, extra rules included
      -
+   * - r28
+     - a8706e9
+     - release 1.5: the core reset mend (new runs of five, the mend in metal on release 1.4's
+       spare-cell and ECO 3 layouts), the clock check at 5% OCV; record runs and release runs of
+       all seven, SIGNOFF PASS; own checks, views, equivalence chain. ECO 3 in metal on the new
+       spare-cell layout missed setup (-3.139 ns) and was not taken
+     - +1.353 / +0.756 / +0.214 / +1.262 / +1.331 / +1.040 / +0.540
+     - 0
+     - +0.124 / +0.118 / +0.092 / +0.140 / +0.138 / +0.107 / +0.098
+     - one Metal2 edge over its adjusted capacity with free tracks (base)
+     - DRC clean (release runs)
+     -
 
-runs/signoff.csv holds the recorded figures of the base (r08), of the ECO revision (r10), of
-the 100 MHz grade (r14), of the compact derivative (r16), of the low-power derivative (r19), of the
-spare-cell revision (r22) and of the ECO 3 revision (r24),
+runs/signoff.csv holds the recorded figures of all seven implementations of release 1.5 (r28),
 which the sign-off command compares with each later run and which its release runs require.
