@@ -94,7 +94,7 @@ revisions were signed off again on that layout.
 Sign-off
 --------
 
-Each configuration had a record run, ``signoff run CONFIG --record --only lock,bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals -j 5 --out build/signoff/rec_NAME``, which renewed its rows of runs/signoff.csv (the goals check of the three revisions reported ``cells_moved`` unmeasured there, since the frozen check gives it, and that run ended SIGNOFF FAIL on that item alone), then ``signoff run CONFIG --release -j 5``, which ran every check with its record compared. At most two release runs ran at a time, beside the builds, the own checks and CI.
+Each configuration had a record run, ``signoff run CONFIG --record --only lock,bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals -j 5 --out build/signoff/rec_NAME``, which renewed its rows of runs/signoff.csv (the goals check of the three revisions reported ``cells_moved`` unmeasured there, since the frozen check gives it, and that run ended SIGNOFF FAIL on that item alone), then ``signoff run CONFIG --release -j 5``, which ran every check with its record compared. At most two release runs ran at a time, beside the builds, the own checks and CI. The record runs of the spare-cell and ECO 3 revisions ran on their first mended layouts, before a8706e9 kept the tie cell's net; the release runs below ran on the final layouts and compared them with that record (every figure within its 2%). The base and the ECO revision were recorded and released again on the layout with the frozen pins (their first release runs, on the earlier pins, had also passed).
 
 .. list-table::
    :header-rows: 1
