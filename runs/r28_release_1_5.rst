@@ -224,9 +224,9 @@ CI
 --
 
 ``bash .ci/run`` in clean clones with an empty environment (``env -i``, empty ``HOME``): 14 of 14
-steps passed on 4484f58 in 23 min 15 s, and 14 of 14 on 4665155 (the frozen pins and the late kept
-case) in 24 min 21 s, each beside the sign-off runs. The later commits change the mend stage, the
-documents and the record only, which CI does not run.
+steps passed on 4484f58 in 23 min 15 s and on 4665155 (the frozen pins and the late kept case) in
+24 min 21 s, each beside the sign-off runs, and on 51eaee4 (the record and documents of this run)
+in 22 min 15 s.
 
 Not run
 -------
