@@ -344,8 +344,8 @@ The block's supply pins are its TopMetal1 straps: 2.2 um wide, vertical, 75.6 um
 TopMetal2 straps must run east to west across them, at most 151.2 um apart for each net (VDD and
 VSS alternating), and connect with vias at every crossing. The sign-off run feeds each net only
 at those crossings (``make feeds`` writes the points from the abstract), which is how its static
-drop is judged (run r28, base: 0.072% at 54.45 mW). The block is flat, so the 3% limit is not shared out inside it; at the
-chip, the drop of the TopMetal2 grid adds to it.
+drop is judged (run r28, base: 0.077% at 55.12 mW). The block is flat, so the 3% limit is not
+shared out inside it; at the chip, the drop of the TopMetal2 grid adds to it.
 
 Test
 ----

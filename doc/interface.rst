@@ -139,8 +139,8 @@ inputs by sg13g2_buf_8, and each output drives 20 fF. Every output except
      - 1
      - static
      - 40% of the period
-     - test mode, holds the reset synchronizers released and the SRAM enables
-       off
+     - test mode, holds the reset synchronizers' outputs released and the SRAM
+       enables off
    * - ``scan_in``
      - in
      - 9
@@ -155,7 +155,7 @@ inputs by sg13g2_buf_8, and each output drives 20 fF. Every output except
      - scan chain outputs, 0 in functional mode
 
 ``scan_mode`` and ``scan_en`` are low in functional operation. In shift mode
-both clocks run at 50 ns.
+both clocks run at 50 ns, and ``rst_n`` and ``ring_rst_n`` are held high.
 
 Increment link
 --------------
