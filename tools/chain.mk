@@ -85,7 +85,7 @@ ECO3_STAGES := $(ECO_DIR)/rev3_spare/synth/stages
 ECO3_ROUTED := $(ECO_DIR)/eco3/final.v
 $(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed_spares,$(ECO_SYNTH),$(SPARES_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
 
-$(ECO_CHAIN_DIR)/rtl_synth_eco3.sum: FORCE
+$(ECO_CHAIN_DIR)/rtl_synth_eco3.sum: FORCE $(ECO3_SYNTH)
 	$(call content_sum,$(ECO3_RTL_COPY)/*.sv $(ECO3_SYNTH) $(ECO3_STAGES)/* tools/eqcheck_eco_synth.yaml $(SLOW_LIBS),$(EQCHECK) --version && $(GATESYN) --version && echo LANES=$(LANES))
 
 $(ECO_CHAIN_DIR)/rtl_synth_eco3/passed: $(ECO_CHAIN_DIR)/rtl_synth_eco3.sum
@@ -101,6 +101,7 @@ $(ECO_CHAIN_DIR)/rtl_synth_eco3/passed: $(ECO_CHAIN_DIR)/rtl_synth_eco3.sum
 	touch $@
 
 $(eval $(call netlist_proof,$(ECO_CHAIN_DIR)/synth_routed_eco3,$(ECO3_SYNTH),$(ECO3_ROUTED),tools/eqcheck_eco_routed.yaml,scan_out))
+$(ECO_CHAIN_DIR)/synth_routed_eco3.sum: $(ECO3_SYNTH)
 
 ECO3_CHAIN_LINKS := $(ECO_CHAIN_DIR)/synth_routed_spares $(ECO_CHAIN_DIR)/rtl_synth_eco3 $(ECO_CHAIN_DIR)/synth_routed_eco3
 .PHONY: equivalence-chain-eco3 equivalence-chain-eco3-bad
@@ -111,7 +112,7 @@ equivalence-chain-eco3: $(addsuffix /passed,$(ECO3_CHAIN_LINKS))
 # ECO 3's routed netlist with one weight-product gate changed must not prove against its synthesis: the
 # check ends not equivalent, or undecided at that register (the unused spare flops pair with no name)
 ECO3_BAD_DIR := $(ECO_CHAIN_DIR)/synth_routed_eco3_bad
-$(ECO3_BAD_DIR).sum: FORCE
+$(ECO3_BAD_DIR).sum: FORCE $(ECO3_SYNTH)
 	$(call content_sum,$(ECO3_SYNTH) $(ECO3_ROUTED) $(WEIGHT_CASE)/generate.py tools/eqcheck_eco_routed.yaml $(SLOW_LIBS),$(EQCHECK) --version)
 
 $(ECO3_BAD_DIR)/failed: $(ECO3_BAD_DIR).sum

@@ -351,7 +351,7 @@ own-checks-spares:
 	  ECO_START_DIR=build/release_1.4/build/eco/spares ECO_RTL_DIR=build/eco/rev2/rtl ECO_SYNTH=build/eco/rev2/synth.v
 	$(MAKE) check-sram-pins-eco SRAM_PIN_DIR=build/checks_eco/spares/sram_pins SRAM_PIN_ECO_FINAL=build/eco/spares/final.v
 
-own-checks-eco3:
+own-checks-eco3: build/eco/rev3_spare/synth.v
 	$(call revision_spef,eco3,$(ECO3_SIGNOFF_SPEF))
 	$(MAKE) check-scan-eco check-x-eco check-clock-eco check-tm2-eco check-frozen-eco ECO_DB_DIR=build/eco/eco3 \
 	  ECO_START_DIR=build/eco/spares ECO_RTL_DIR=build/eco/rev3/rtl ECO_SYNTH=build/eco/rev3_spare/synth.v

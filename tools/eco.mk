@@ -79,10 +79,12 @@ $(RELEASE14_TREE)/built:
 
 # The core reset mend in metal alone on each of the two (flow/mend_ack.tcl): the ack flop's clear pin
 # taken off its tie onto the core reset, the two nets routed with every other wire held, and their
-# routes put into the layout
+# routes put into the layout. ECO 3's synthesis on the spare kinds from this tree's patched RTL is the
+# netlist that its sign-off configuration, its own checks and its equivalence chain read, so eco3
+# makes it too.
 .PHONY: spares eco3
 spares: $(ECO_DIR)/spares/final.gds
-eco3: $(ECO_DIR)/eco3/final.gds
+eco3: $(ECO_DIR)/eco3/final.gds $(ECO_DIR)/rev3_spare/synth.v
 define mend_stage
 $(ECO_DIR)/$(1)/edited.def: $(RELEASE14_TREE)/built flow/mend_ack.tcl $(BACKEND_SETTINGS)
 	@mkdir -p $$(@D)/reports
