@@ -85,7 +85,7 @@ SIGNOFF_QUEUE = $(PYTHON_EXE) scripts/signoff_queue.py --logs $(SIGNOFF_LOGS) --
   --free-gb $(SIGNOFF_FREE_GB)
 signoff_job = "$(basename $(notdir $(1)))=signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"
 .PHONY: signoff-all check-signoff-queue-bad
-signoff-all:
+signoff-all: $(ECO_DIR)/rev3_spare/synth.v
 	mkdir -p $(SIGNOFF_LOGS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) > $(SIGNOFF_INPUTS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(GRADE_CONFIG) > $(SIGNOFF_GRADE_INPUTS)
@@ -112,7 +112,7 @@ check-signoff-queue-bad:
 # the spare-cell and ECO 3 revisions side by side
 SIGNOFF_REVISION_INPUTS := build/signoff/inputs_revisions.sha256
 .PHONY: signoff-revisions
-signoff-revisions:
+signoff-revisions: $(ECO_DIR)/rev3_spare/synth.v
 	mkdir -p $(SIGNOFF_LOGS)
 	$(PYTHON_EXE) scripts/signoff_inputs.py $(SPARES_CONFIG) $(ECO3_CONFIG) > $(SIGNOFF_REVISION_INPUTS)
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/pdc_slice_spares.log 2>&1 & spares=$$!; \
