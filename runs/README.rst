@@ -314,6 +314,17 @@ derates and the specification's uncertainty.
      - one Metal2 edge over its adjusted capacity with free tracks (base)
      - DRC clean (release runs)
      -
+   * - r29
+     - 52e795b
+     - ``make signoff`` with the release bars from a clean clone in 358 minutes, exit 0: ECO 3's
+       netlist now made by the build; seven SIGNOFF PASS, own checks, views, equivalence chain,
+       layouts byte for byte as release 1.5 lists them
+     - +1.353 / +0.756 / +0.214 / +1.262 / +1.331 / +1.040 / +0.540
+     - 0
+     - +0.124 / +0.118 / +0.092 / +0.140 / +0.138 / +0.107 / +0.098
+     -
+     - DRC clean (release runs)
+     -
 
 runs/signoff.csv holds the recorded figures of all seven implementations of release 1.5 (r28),
 which the sign-off command compares with each later run and which its release runs require.
